@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+mkdir -p "$build"
+
+# RTL FILES
+rtl=()
+if [ -f designs/isar_echo.json ]; then
+  mapfile -t rtl < <(python3 -c '
+import json, os
+design = json.load(open("designs/isar_echo.json"))
+for folder in design.get("inc") or []:
+    print("-I" + os.path.expandvars(folder))
+for name in design["files"]:
+    print(os.path.expandvars(name))')
+else
+  rtl+=(rtl/isar_pkg.sv)
+  for file in rtl/*.sv; do
+    [ "$file" = rtl/isar_pkg.sv ] || rtl+=("$file")
+  done
+fi
+
+# KIT MODELS
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  tb/cells/sg13g2_slgcp_1.v
+)
+sources=("${rtl[@]}")
+for model in "${models[@]}"; do
+  listed=0
+  for file in "${rtl[@]}"; do
+    [ "$(basename "$file")" = "$(basename "$model")" ] && listed=1
+  done
+  [ $listed = 1 ] || sources+=("$model")
+done
+sources+=(tb/isar_echo_tb.sv)
+
+# BUILD
+echo "building $build/obj/isar_echo_tb from ${#sources[@]} files"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
+    --top-module isar_echo_tb -Mdir "$build/obj" -o isar_echo_tb \
+    "${sources[@]}" > "$build/build.log" 2>&1; then
+  grep -E '%Error' "$build/build.log" | head -20
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# RUNS
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload behind core_reset link_reset framing reply_stall clip angles two_targets idle_reset random)
+fi
+failed=0
+for run in "${runs[@]}"; do
+  log=$build/$run.log
+  start=$(date +%s.%N)
+  "$build/obj/isar_echo_tb" "+test=$run" +period_ns=8.51 > "$log" 2>&1
+  status=$?
+  seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
+
+  # Verilator's own closing lines start with "- " and follow the bench's last line.
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    printf '%-12s PASS %6s s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    reason=$(grep -m 1 '^BENCH FAIL' "$log" || echo "exit status $status, last line: $last")
+    printf '%-12s FAIL %6s s  %s\n' "$run" "$seconds" "$reason"
+  fi
+done
+echo "$(( ${#runs[@]} - failed )) of ${#runs[@]} runs pass, logs in $build/"
+[ $failed -eq 0 ]
