@@ -102,6 +102,9 @@ class Case:
         self.emit(isar.script_entry(isar.OP_WAIT_ECHOES, data=count))
         self.model.wait_echoes(count)
 
+    def model_idle_for_timed(self):
+        return bool(self.entries) and (self.entries[-1][0] >> 60) == isar.OP_WAIT_ECHOES
+
     def wait_replies(self):
         count = len(self.model.replies)
         self.emit(isar.script_entry(isar.OP_WAIT_REPLIES, data=count))
@@ -664,7 +667,11 @@ def run_random(case):
             reload_after_core_reset(case)
             core_resets += 1
         elif roll < 0.26:
-            if rng.random() < 0.3 and try_timed(case):
+            # The link FIFO takes words ahead of a paced descriptor, so only a
+            # descriptor behind the echoes of all earlier ones is sent idle.
+            if rng.random() < 0.3:
+                case.wait_echoes()
+            if case.model_idle_for_timed() and try_timed(case):
                 case.note("timed descriptor")
                 case.timed_descriptor()
             else:
