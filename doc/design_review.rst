@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Each row below is a
+failing case that the review showed, with the fix that went into the plan
+and the run that covers it. Rows 2.1 to 2.5 come from a second review of the
+plan. Bench runs and scripts are those listed in plan.rst (Verification).
+So far only the two protocol models have been run. The bench runs, scripts
+and run records named below have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With the partitions in a 2 x 2 block, all four credit links pass the
+       40 um centre channel. At its east mouth about 4 x 44 link wires and
+       50 configuration wires meet about 128 usable tracks.
+     - serious
+     - The partitions stand in one row along the north edge, pins facing a
+       strip along the south edge that holds all top logic. No link crosses
+       a channel.
+     - floorplan check (pin sides, channel widths), top global route run
+       record (open)
+   * - 2
+     - A grid sample sent right behind a descriptor was written near cycle
+       4, before the gather read the grid from cycle 70.
+     - serious
+     - The pulse start is a word on the same credited configuration link.
+       The partition holds every word behind it until its gather ends.
+     - ``behind``, credit link model (passes)
+   * - 3
+     - At N = 128 the drain takes 4 x 128 + 3 x 8 = 536 cycles a pulse and
+       the work ends near cycle 1,000.
+     - serious
+     - N is 32 or 64, and any other value stops elaboration.
+     - elaboration check in ``isar_pkg``, ``workload`` figures
+   * - 4
+     - A core reset in the middle of a 2,048-sample grid write left the
+       intake reading sample 701 as a header. Dropping only the header of an
+       unknown kind did the same with its payload.
+     - serious
+     - Every packet ends with ``link_last`` and every header has a length
+       and a tag. After a malformed header, or a core reset that cut a
+       packet, words are dropped through ``link_last``.
+     - ``core_reset``, ``framing``
+   * - 5
+     - A retiming flop on the partition's reset sits on a scan chain and
+       clears the partition in mid-shift, and a registered scan enable lags
+       the capture cycle.
+     - serious
+     - ``core_rst_n`` and ``scan_en`` enter the partition unregistered. The
+       reset comes from the top's synchronizer with its ``test_mode``
+       bypass.
+     - scan shift simulation through every chain (open)
+   * - 6
+     - With the reply FIFO full, READ(A) past the crossing and a link reset,
+       the reply to A came out later as if it answered READ(B).
+     - serious
+     - A link reset cancels every reply not yet in the reply FIFO and
+       empties it. Every reply carries its packet's tag.
+     - ``link_reset``, ``reply_stall``
+   * - 7
+     - Writing at (delay + k) mod 512 with delay 480 put bins 32 to 63 at
+       addresses 0 to 31, so the far target's tail showed at near range.
+     - serious
+     - A profile sample whose address would pass 511 is not written.
+     - ``clip``
+   * - 8
+     - A macro pair turned to stand along the west edge has its upright
+       Metal4 supply pins parallel to the Metal5 stripes, which then never
+       cross them.
+     - serious
+     - All four macros lie horizontally (R0 or MX) in one stack against the
+       north edge.
+     - floorplan check (macro orientation), sign-off macro and grid checks
+       (open)
+   * - 9
+     - The line buffer alone is 2,048 x 63.5 um2 = 130,000 um2, 45% of the
+       first cell estimate. A realistic 352,000 um2 gives a 1.21 to 1.23 mm
+       core and left the top outline no margin.
+     - serious
+     - Area is estimated with flip-flops at 63.5 um2 and other cells at
+       about 10 um2. The partition outline comes from the first synthesis
+       and the top is sized from the partition's die.
+     - first synthesis run record (open), utilization and aspect check in
+       CI
+   * - 10
+     - The top's SRAMs could miss the grid. TopMetal1 runs parallel to their
+       upright Metal4 supply pins, and the VDD band is 47 um of the 2P
+       512x32's 220 um height, so 28.6 um of every 75.6 um of offset misses
+       a TopMetal2 strap.
+     - minor
+     - A Metal5 macro grid at a pitch of 20 um or less over the top's SRAMs.
+     - unconnected-supply check in CI, sign-off grid checks at the top
+       (open)
+   * - 11
+     - After power-up, targets that were never loaded gather random words at
+       delay 0 and put unknown values on ``echo_data``.
+     - minor
+     - ``CONTROL.enable``, cleared by reset. A disabled target sends zeros.
+     - ``two_targets``, ``idle_reset``, four-state simulation
+   * - 2.1
+     - With a 9-bit coarse delay a receding target that steps from 511 to
+       512 reappears whole at address 0, and one that steps from 0 to -1
+       jumps to 511.
+     - serious
+     - ``line_delay`` is 11-bit signed, R >>> 8 clamped to [-1024, 1023],
+       with R saturating. Only addresses 0 to 511 are written.
+     - ``clip``, with targets walking past both ends of the window
+   * - 2.2
+     - A core reset with the link idle between packets made the intake drop
+       the next whole packet, for example the ``CONTROL`` write that enables
+       a target, without a reply.
+     - serious
+     - The link side keeps ``inside_packet``, reset only by ``link_rst_n``,
+       and drops words after a core reset only when a packet was cut.
+     - ``idle_reset``
+   * - 2.3
+     - A core reset after the host took word 0 of a reply withdrew
+       ``reply_valid`` without a transfer. The host then took the first word
+       of the next reply as the missing data.
+     - serious
+     - Each reply is one 64-bit entry, sent by a link-side serializer that a
+       core reset does not clear. An offered word stays offered until taken.
+     - ``core_reset`` (reset with a reply half taken), ``reply_stall``
+   * - 2.4
+     - An asynchronous core reset inside a tile-bank write can corrupt
+       stored samples, while the plan said grids survive the reset. The host
+       re-enabled a target on a damaged grid.
+     - serious
+     - The specification makes grid contents undefined after a core reset,
+       and the host must reload a grid before enabling its target.
+     - open. No simulation shows the corruption. The ``core_reset`` cases
+       follow the reload rule.
+   * - 2.5
+     - A grid write cut short at sample 1,000 of 2,048, or by a link reset,
+       had already written its first samples, while the plan said the packet
+       was dropped. Later echoes came from a mix of two grids.
+     - minor
+     - The samples forwarded before the error or reset stay written, the
+       rest are dropped, and the host must reload the range.
+     - ``framing`` and ``link_reset``, each with a checked pulse on the
+       mixed grid

@@ -1,0 +1,320 @@
+ISAR echo generator interface
+=============================
+
+The host drives the engine over two 32-bit links on the west edge, one
+carrying packets in and one carrying replies out, both on ``link_clk``. The
+echo leaves on the east edge on ``core_clk``. Inside, the top feeds each of
+the four partitions over a credited configuration link and takes its line
+back over a credited line link. Cycle numbers, sizes and the arithmetic are
+given in plan.rst.
+
+Top ports
+---------
+
+All link and reply ports are on the west edge, the echo ports on the east
+edge, and the clock, reset, test and scan ports on the south edge. Every
+input and output is registered in a flop next to its pin, except the
+clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports.
+
+=============  ====  =====  ==========  =================================================
+port           dir   width  clock       notes
+=============  ====  =====  ==========  =================================================
+core_clk       in    1
+link_clk       in    1
+core_rst_n     in    1      async       active low
+link_rst_n     in    1      async       active low
+test_mode      in    1      static      1 in mode ``shift``, selects the raw resets
+scan_en        in    1
+scan_in        in    32                 chains as in plan.rst (Scan and clock gating)
+scan_out       out   32                 tied to 0 in the RTL, stitched by the flow
+link_valid     in    1      link_clk
+link_last      in    1      link_clk    last word of a packet
+link_data      in    32     link_clk
+link_ready     out   1      link_clk
+reply_valid    out   1      link_clk
+reply_last     out   1      link_clk    second word of a reply
+reply_data     out   32     link_clk
+reply_ready    in    1      link_clk
+echo_valid     out   1      core_clk
+echo_start     out   1      core_clk    first sample of an echo
+echo_data      out   32     core_clk    ``{I, Q}``
+echo_mark      out   1      core_clk    one-cycle pulse in cycle M of each pulse
+=============  ====  =====  ==========  =================================================
+
+The link and reply ports use a valid and ready handshake. A word moves at a
+rising edge of ``link_clk`` at which valid and ready are both high. Once
+``reply_valid`` is high, it stays high with the same ``reply_data`` and
+``reply_last`` until the word is taken. ``link_ready`` may fall without a
+transfer.
+
+Partition ports
+---------------
+
+All partition ports are on the south edge. Every port is registered inside
+the partition (input flop, output flop), except ``core_clk``,
+``core_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. The top registers
+its side too, so its configuration outputs and line inputs are flops.
+
+=============  ====  =====  ======================================================
+port           dir   width  notes
+=============  ====  =====  ======================================================
+core_clk       in    1
+core_rst_n     in    1      the top's ``core_rst_sync_n``, unregistered
+scan_en        in    1      unregistered, also the clock gates' test enable
+scan_in        in    6      six chains
+scan_out       out   6      tied to 0 in the RTL
+cfg_valid      in    1
+cfg_start      in    1      pulse start word
+cfg_addr       in    12     [11] = 0: grid sample index [10:0],
+                            [11] = 1: motion register [2:0]
+cfg_data       in    32
+cfg_credit     out   1      one pulse per word taken from the receive buffer
+line_valid     out   1
+line_first     out   1      first sample of a line (k = 0)
+line_data      out   32     ``{I, Q}``
+line_delay     out   11     signed coarse delay, valid with ``line_first``
+line_credit    in    1      one pulse per word popped by the top's receiver
+=============  ====  =====  ======================================================
+
+Link packets
+------------
+
+Every packet is a header word followed by ``length`` words, and the host
+sets ``link_last`` on its last word.
+
+===========  ==============================================================
+header bits  field
+===========  ==============================================================
+[31:28]      kind: 1 pulse descriptor, 2 grid write, 3 motion write,
+             4 register read, any other value unknown
+[27:20]      tag, returned in the reply
+[19:18]      target (grid and motion writes, ignored otherwise)
+[17:12]      reserved, ignored
+[11:0]       length, the number of words after the header
+===========  ==============================================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - length
+     - word 1
+     - words 2 onward
+   * - descriptor (1)
+     - 0
+     -
+     -
+   * - grid write (2)
+     - count + 1, count >= 1
+     - [10:0] start index i = 64 y + x
+     - count samples ``{I, Q}`` written to i, i + 1, and so on
+   * - motion write (3)
+     - count + 1, count >= 1
+     - [2:0] first register r
+     - count values written to r, r + 1, and so on
+   * - register read (4)
+     - 1
+     - [7:0] register address
+     -
+
+The intake handles packets in link order, one at a time. It forwards each
+grid sample and each motion value to the target's configuration link as it
+arrives. A descriptor becomes one pulse start on all four configuration
+links in the same cycle.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A malformed packet gives exactly one error reply and adds one to
+``ERROR_COUNT``. The intake then drops words through the next ``link_last``.
+If the word on which the error is found carries ``link_last``, nothing more
+is dropped. A malformed descriptor starts no pulse, and a malformed read
+returns no read data.
+
+====  =======  ================================================================
+code  name     failing case and where it is found
+====  =======  ================================================================
+1     unknown  a kind other than 1 to 4 (header)
+2     short    ``link_last`` before the stated length
+3     long     the stated length is reached without ``link_last``
+4     range    at the header: descriptor length other than 0, read length
+               other than 1, grid or motion length below 2. At word 1: grid
+               start + count above 2048, motion first + count above 5, read of
+               an undefined register address.
+====  =======  ================================================================
+
+The checks are made word by word in arrival order, and the first that fails
+sets the code. At the header the kind is checked first, then the length
+(code 4), then ``link_last`` against the length. At word 1 the range is
+checked before ``link_last``. A range error at word 1 writes nothing.
+Samples and values that arrived before a short error stay written, and a
+long packet has written all the words within its stated length.
+
+Replies
+-------
+
+Every reply is exactly two words, with ``reply_last`` on the second. Replies
+leave in the link order of their packets.
+
+=====  ====================================================================
+word   contents
+=====  ====================================================================
+0      [31:28] 0x8 read data or 0xE error, [27:20] the packet's tag,
+       [19:8] 0, [7:0] the error code (0 for read data)
+1      the register value, or for an error the offending packet's header
+=====  ====================================================================
+
+The reply FIFO holds 4 replies. The intake takes no header word while the
+reply FIFO has no free entry.
+
+Registers
+---------
+
+The register read addresses of the top are listed below. Every other
+address is undefined and gives a range error. Core reset clears the
+counters and ``TARGET_ENABLE``.
+
+====  ===============  ===========================================================
+addr  name             value
+====  ===============  ===========================================================
+0x00  ID               32'h15A2_0000 + N
+0x01  STATUS           [0] ready, the windows are zeroed after core reset.
+                       [1] busy, a pulse is in flight (from its cycle 0 until its
+                       last echo sample).
+0x02  PULSE_COUNT      descriptors taken since core reset, wrapping
+0x03  ERROR_COUNT      malformed packets since core reset, wrapping
+0x04  TARGET_ENABLE    [3:0] the enable bit last written to each target's
+                       ``CONTROL`` register
+====  ===============  ===========================================================
+
+Each partition holds five motion registers, written by motion write packets
+and cleared by core reset.
+
+==  ============  ==================================================================
+r   name          fields
+==  ============  ==================================================================
+0   CONTROL       [0] enable
+1   ASPECT        [15:0] aspect angle a (unsigned, 2 pi / 65536),
+                  [31:16] aspect rate (signed, per pulse)
+2   RANGE         R, signed 32-bit, 1/256 sample
+3   RANGE_RATE    signed 32-bit, 1/256 sample per pulse
+4   PHASE         [15:0] Doppler phase phi (2 pi / 65536),
+                  [31:16] phase rate (signed, per pulse)
+==  ============  ==================================================================
+
+How the registers advance at each pulse is given in plan.rst (Motion and
+the three runs).
+
+Configuration link
+------------------
+
+A configuration word is one cycle with ``cfg_valid`` high.
+
+- A grid sample becomes ``cfg_addr`` = {0, index[10:0]} with the sample on
+  ``cfg_data``.
+- Motion register r becomes ``cfg_addr`` = {1, 8'b0, r[2:0]} with the value
+  on ``cfg_data``.
+- A pulse start has ``cfg_start`` = 1, and ``cfg_addr`` and ``cfg_data``
+  are don't-care.
+
+The intake starts with ``CFG_CREDITS`` credits for each link, spends one per
+word and regains one for each ``cfg_credit`` pulse. It sends a pulse start
+only when all four links have a credit. The partition's hold rules are given
+in plan.rst (Credit links).
+
+Line link
+---------
+
+A line is N words, one per cycle with ``line_valid`` high while credits
+last, in line order k. ``line_first`` and ``line_delay`` come with word
+k = 0. The partition starts with ``LINE_CREDITS`` credits and regains one
+for each ``line_credit`` pulse.
+
+Echo port
+---------
+
+For each pulse ``echo_mark`` is high for one cycle in cycle M. The echo is
+512 samples on 512 consecutive cycles with ``echo_valid`` high, window
+address 0 first, with ``echo_start`` on the first sample. The cycles are
+given in plan.rst (Timeline). The ``echo_mark`` of a later pulse can fall
+inside an echo.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - requests
+     - outcome
+   * - grid or motion words and a gather
+     - Words ahead of a descriptor in link order are applied before its
+       gather. Words behind it wait in the partition's receive buffer until
+       the gather has ended (the hold rule), so a pulse never sees a write
+       that came after its descriptor.
+   * - motion write behind a descriptor
+     - Applied after that pulse's gather, so it overwrites the value that
+       the pulse's own advance produced and first acts on the next pulse.
+   * - ``TARGET_ENABLE`` read after a ``CONTROL`` write
+     - Shows the new bit as soon as the intake has handled the write, even
+       while the partition still holds the word behind a gather.
+   * - register read behind a descriptor
+     - Answered after the descriptor has been taken, so ``PULSE_COUNT``
+       includes that pulse and ``STATUS.busy`` is 1.
+   * - descriptor that must wait
+     - It waits in the intake until it may be taken (spacing, zeroed
+       windows, four credits). Every packet behind it waits too, and
+       ``link_ready`` falls once the link FIFO is full. No packet overtakes a
+       descriptor.
+   * - two or more targets on one window address
+     - Added in target order 0, 1, 2, 3 with saturation after each
+       addition. The order is fixed, because it changes a saturated result.
+   * - profile address below 0 or above 511
+     - Not written. The profile is clipped and never folds.
+   * - window macro, two ports
+     - One address is never read and written in the same cycle. The drain
+       gap makes every read of a later target see the earlier target's
+       write, and the readout writes zero to an address only after its read.
+   * - IFFT delay RAM, two ports
+     - A delay slot is read before it is rewritten, never in the same cycle.
+   * - reply FIFO full, or ``reply_ready`` low
+     - The intake stops at the next header. An offered reply word stays
+       offered until taken.
+   * - replies and a link reset
+     - Every reply not yet in the reply FIFO is cancelled, the FIFO is
+       emptied and the serializer is cleared. No reply from before the reset
+       appears after it.
+   * - replies and a core reset
+     - The reply held by the serializer is completed, both words, however
+       long ``reply_ready`` stays low. Replies in the reply FIFO or still
+       pending in the core are discarded.
+   * - packets and a link reset
+     - A packet partly received is dropped without a reply, and the words
+       already forwarded stay written. Words still in the link FIFO are lost.
+       The first word after the reset is taken as a header.
+   * - packets and a core reset
+     - Packets in the link FIFO are lost without a reply. A packet cut by the
+       reset is dropped through its ``link_last`` without a reply. With the
+       link idle between packets nothing is dropped.
+   * - pulses and a link reset
+     - Pulses past the crossing continue, and their echoes leave on their
+       cycle.
+   * - pulses and a core reset
+     - Every pulse in flight is cancelled and ``echo_valid`` goes low at
+       once, also in the middle of an echo.
+   * - malformed or cut grid write
+     - The samples forwarded before the error or the link reset stay
+       written, and the rest are dropped. The grid then mixes old and new
+       samples, and the host must reload that range before the next
+       descriptor.
+   * - grid contents after a core reset
+     - Undefined. The host must reload a target's grid before it enables
+       the target.
+   * - a word in the first cycle after a reset
+     - Accepted in the first cycle in which ``link_ready`` is high.
+   * - the four partitions within one pulse
+     - The order in which they take the pulse start and compute is free. The
+       sequencer's drain order fixes the result.
+   * - an echo and a reply
+     - Free. They leave on different ports and clocks.
