@@ -1,0 +1,57 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+
+# DESIGN
+export DESIGN_NAME = isar_echo
+export DESIGN_NICKNAME = isar_echo
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/isar_echo/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/isar_echo_func.sdc
+
+# PARTITION, MEMORIES AND CORNERS
+ABSTRACT_DIR ?= $(PROJECT_DIR)/build/isar_target/abstract
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+  $(ABSTRACT_DIR)/isar_target.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(ABSTRACT_DIR)/isar_target_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(ABSTRACT_DIR)/isar_target_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(ABSTRACT_DIR)/isar_target_typ.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Width: four partition dies of 1239.36 um, three channels of 39.84 um and
+# margins of 9.6 um. Height: about half the width, 670 rows and margins of
+# 7.56 um, which leaves a strip of 1296.54 um under the partitions.
+export DIE_AREA = 0 0 5096.16 2547.72
+export CORE_AREA = 9.6 7.56 5086.56 2540.16
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+# Pins are placed with the floorplan through FOOTPRINT_TCL, so the flow skips
+# its own pin placement. The pad views stay out.
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/macro_channels.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place.tcl
+
+# CLOCK TREE AND ROUTING
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

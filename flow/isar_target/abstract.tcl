@@ -1,0 +1,37 @@
+# BLOCK ABSTRACT
+# One corner per session: with several corners loaded, a view takes the slow
+# corner's clock-to-output. The SDC is read without its set_driving_cell lines,
+# which would count the port driver into every arc of the view.
+set corner $::env(ABSTRACT_CORNER)
+set folder $::env(ABSTRACT_DIR)
+file mkdir $folder
+
+set lib_key [string toupper $corner]_LIB_FILES
+foreach lib $::env($lib_key) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+
+set source [open $::env(ABSTRACT_SDC)]
+set kept {}
+foreach line [split [string map {"\\\n" " "} [read $source]] "\n"] {
+  if { ![string match "set_driving_cell*" [string trim $line]] } {
+    lappend kept $line
+  }
+}
+close $source
+set sdc $folder/$::env(DESIGN_NAME)_$corner.sdc
+set target [open $sdc w]
+puts $target [join $kept "\n"]
+close $target
+read_sdc $sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $folder/$::env(DESIGN_NAME)_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
+}
