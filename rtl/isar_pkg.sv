@@ -1,7 +1,7 @@
 // Sizes shared by the partition and the top.
 package isar_pkg;
 
-  localparam int LINE_POINTS = 64;    // line length N
+  localparam int LINE_POINTS = 32;    // line length N, 32 or 64
   localparam int GRID_X = 64;
   localparam int GRID_Y = 32;
   localparam int CFG_CREDITS = 8;     // partition receive buffer depth
