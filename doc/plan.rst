@@ -53,7 +53,7 @@ Every number below is used by the testbench or the model.
 =====================  =======  ===============================================
 constant               value    meaning
 =====================  =======  ===============================================
-``LINE_POINTS`` (N)    64       samples a line, 32 also elaborates
+``LINE_POINTS`` (N)    32       samples a line, 64 also elaborates
 grid                   64 x 32  samples x by y, 16-bit I and Q
 ``CFG_CREDITS``        8        partition receive buffer depth
 ``LINE_CREDITS``       8        top line receiver depth, per target
@@ -252,8 +252,8 @@ In zero-delay RTL simulation it is always the 3rd.
 Timeline
 ~~~~~~~~
 
-The figures are for N = 64. The ones marked "about" are planned and are not
-seen at the ports. The others are fixed. All accumulation of a pulse ends
+The figures are for N = 32. The ones marked "about" are estimates from the
+RTL's pipeline depths and are not seen at the ports. The others are fixed. All accumulation of a pulse ends
 before the work budget, and the next descriptor can be taken from cycle
 ``PULSE_SPACING``.
 
@@ -263,12 +263,12 @@ cycle             step                                             unit
 0                 descriptor taken, pulse start sent on all four   intake
                   configuration links
 M                 ``echo_mark`` asserted for one cycle             echo output
-about 5 to 75     motion latched and advanced, three CORDIC runs   partition
-about 70 to 200   gather at two cycles a point, interpolation,     partition
+about 5 to 60     motion latched and advanced, three CORDIC runs   partition
+about 60 to 137   gather at two cycles a point, interpolation,     partition
                   rotation, line buffer filled
-about 200 to 490  targets 0 to 3 drained in order, N words each    sequencer
-about 210 to 570  IFFT, output in bit-reversed order               top
-about 215 to 580  read, add and write into the window              accumulator
+about 145 to 300  targets 0 to 3 drained in order, N words each    sequencer
+about 150 to 345  IFFT, output in bit-reversed order               top
+about 155 to 350  read, add and write into the window              accumulator
 1,022             window readout starts at address 0               window manager
 1,024 to 1,535    ``echo_valid``, ``echo_start`` in cycle 1,024    echo output
 ================  ===============================================  ===============
@@ -402,9 +402,13 @@ order (line index k = t + N/2):
 
 The footprint is s00 = G(ix, iy), s10 = G(ix+1, iy), s01 = G(ix, iy+1) and
 s11 = G(ix+1, iy+1). G(x, y) is the stored sample when 0 <= x <= 63 and
-0 <= y <= 31, and 0 otherwise. The footprint can cross the grid edge (ix + 1
-reaches 64 and iy runs from -16 to 47), and every sample outside the grid
-reads as zero. The two banks and the two read cycles of a footprint are
+0 <= y <= 31, and 0 otherwise. The footprint can cross the grid edge, and every
+sample outside the grid reads as zero. At N = 32 the line stays within x = 16
+to 48, and only iy + 1 leaves the grid (it reaches 32 at t = -16 when
+sa <= -30,720, an aspect within about 20 degrees of 270). At N = 64 ix + 1
+reaches 64 and iy runs from -16 to 47. Note that at N = 32 the columns x < 16
+and x > 48 are never read, so the host keeps the spectrum's support within
+the central 33 columns. The two banks and the two read cycles of a footprint are
 given in memory_map.rst.
 
 Interpolation
@@ -538,41 +542,46 @@ data moves west to east along the strip and no link crosses a channel
 between partitions. Clock, reset and scan pins enter the strip from the
 south edge. Signals go up to TopMetal1.
 
-Planned sizes (until the first synthesis)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sizes from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These sizes are estimates. The partition outline is set from the first
-synthesis and frozen with the RTL, and the top is then sized from the
-partition's die. This subsection is replaced by the measured figures at
-that point.
+The plan estimated 17,000 cells for the partition and 16,000 for the top's
+own logic, about 84,000 in all. The first synthesis at the slow corner gave
+the counts below (runs/first_synthesis.rst), with buffers included.
 
-We estimate the partition's cell area as the flip-flops at 63.5 um2 each
-(the scan flip-flop with reset) plus the other cells at about 10 um2 each.
+=====================  ===============  ===============
+level                  N = 64           N = 32
+=====================  ===============  ===============
+``isar_target``        17,439           16,382
+``isar_echo`` own      25,920           24,670
+all, with 4 partitions 95,676           90,198
+=====================  ===============  ===============
 
-============================================  ==========================
-item                                          area
-============================================  ==========================
-3,400 flip-flops (2,048 in the line buffer)   215,900 um2
-13,600 other cells                            136,000 um2
-cells after synthesis                         352,000 um2
-clock tree and repair, 15 to 20%              405,000 to 422,000 um2
-4 macros of 784.48 x 118.78 um                372,700 um2
-cells and macros                              777,000 to 795,000 um2
-core at 53%                                   1.47 to 1.50 mm2
-============================================  ==========================
+N = 32 lies nearer the plan, so ``LINE_POINTS`` is 32 and the design is
+about 90,000 cells with 20 SRAMs. The top's own logic is about 8,700 cells
+over its estimate, mostly the IFFT's two complex multipliers and its
+flip-flop delays (1,400 flip-flops) and the four line receivers (1,244
+flip-flops). The planned total is corrected to 90,000 cells.
 
-That gives a core of about 1.22 mm square. The macro stack is 784 um wide
+The partition's area at N = 32 is 2,743 flip-flops (134,400 um2 before the
+scan swap, about 174,000 um2 as scan flip-flops at 63.5 um2) and 13,600
+other cells (129,500 um2), about 304,000 um2 of cells. With 15 to 20% for
+the clock tree and repair and the four macros of 784.48 x 118.78 um
+(372,700 um2), cells and macros come to 722,000 to 737,000 um2. A core of
+1,220 x 1,221 um (1.49 mm2) puts that at 48 to 50%, and the placed 53% target
+is reached with the scan flip-flops and repair of the final database
+(runs/runs.rst gives the measured figure). The macro stack is 784 um wide
 and, with 4 x 118.78 um of macros and two 80 um channels, about 640 um high.
-It leaves a column about 400 um wide to the east and about 550 um to the
+It leaves a column about 436 um wide to the east and about 560 um to the
 south for the logic.
 
-The top is sized from the partition's die (about 1.24 mm with its margins).
-Its width is four partitions, three channels of 40 um and the edge margins,
-about 5.1 mm, and the 2:1 outline sets its height to about 2.55 mm. The
-partition row takes 1.24 mm of that, which leaves a strip about 1.3 mm high.
-The strip is far from full. The top's own cells (16,000) and its four
-macros take under 1 mm2 of its 6.6 mm2, and the spare room lies along the
-links and at the ends.
+The top is sized from the partition's die (1,239.36 x 1,236.06 um). Its
+width is four partitions, three channels of 39.84 um (the 40 um limit
+rounded down to the 0.48 um site grid) and two 9.6 um margins, 5,096.16 um,
+and the 2:1 outline sets its height to 2,547.72 um. The partition row takes
+1,243.6 um of that from the north edge, which leaves a strip of about
+1,296 um. The strip is far from full: the top's own cells (about 954,000 um2
+with its macros) take about 15% of its 6.6 mm2.
 
 Power grid
 ----------
