@@ -468,9 +468,9 @@ holds the line:
 
 - The final radix-2 stage maps each pair (X[2m], X[2m+1]) to
   (half(a + b), half(a - b)).
-- half(v) = (v + 1) >>> 1, taken on the 17-bit sum for I and Q separately.
-  The result fits 16 bits, and the halving in every stage scales the whole
-  transform by 1/N.
+- half(v) = sat16((v + 1) >>> 1), taken on the sum or difference for I
+  and Q separately. Only the difference 32767 - (-32768) reaches +32768 and
+  saturates. The halving in every stage scales the whole transform by 1/N.
 - X[p] holds bin n = bitrev(p), and p leaves in order 0 to N-1.
 
 The first delay (N/2 samples) is held in the ``RM_IHPSG13_2P_256x32``, the

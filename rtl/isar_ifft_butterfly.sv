@@ -2,7 +2,7 @@
 module isar_ifft_butterfly
   import isar_pkg::*;
 #(
-  parameter  int DELAY = 1,           // half the butterfly span
+  parameter  int DELAY = 1,           // butterfly span and delay length
   parameter  bit ROTATE = 1'b0,       // multiply the last quarter of each block by +j
   parameter  bit USE_RAM = 1'b0,      // hold the delay in the two-port SRAM
   localparam int POSITION_BITS = $clog2(LINE_POINTS)
@@ -55,17 +55,21 @@ module isar_ifft_butterfly
   logic signed [15:0] sum_im;
   logic signed [15:0] difference_re;
   logic signed [15:0] difference_im;
+  logic signed [17:0] difference_re_wide;
+  logic signed [17:0] difference_im_wide;
 
   assign second_half = in_valid && in_pos[HALF_BIT];
   assign {a_re, a_im} = delay_out;
   assign {b_re, b_im} = in_data;
 
-  // Both halvings round with +1 in 17 bits and keep 16 bits, so the one
-  // case that reaches +32768 (32767 minus -32768) wraps to -32768.
+  // The halved sum always fits 16 bits. The halved difference reaches
+  // +32768 in one case (32767 minus -32768), which saturates to 32767.
   assign sum_re = 16'((17'(a_re) + 17'(b_re) + 17'sd1) >>> 1);
   assign sum_im = 16'((17'(a_im) + 17'(b_im) + 17'sd1) >>> 1);
-  assign difference_re = 16'((17'(a_re) - 17'(b_re) + 17'sd1) >>> 1);
-  assign difference_im = 16'((17'(a_im) - 17'(b_im) + 17'sd1) >>> 1);
+  assign difference_re_wide = (18'(a_re) - 18'(b_re) + 18'sd1) >>> 1;
+  assign difference_im_wide = (18'(a_im) - 18'(b_im) + 18'sd1) >>> 1;
+  assign difference_re = (difference_re_wide > 18'sd32767) ? 16'sd32767 : difference_re_wide[15:0];
+  assign difference_im = (difference_im_wide > 18'sd32767) ? 16'sd32767 : difference_im_wide[15:0];
 
   assign delay_in = second_half ? {difference_re, difference_im} : in_data;
 
