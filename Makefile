@@ -1,0 +1,130 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+LEVELS := isar_target isar_echo
+
+# A checkout or copy gives every file a new date. Unchanged files get their
+# earlier dates back, so that a stage is redone only when an input's content
+# changes.
+CONTENT_DATES := $(shell mkdir -p build && $(PYTHON) scripts/content_dates.py build/content_dates.json)
+
+include tools/tools.mk
+include tools/flow.mk
+
+.PHONY: help cases model-test model bench fourstate fourstate-netlists check-512x64 \
+        check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
+        signoff signoff-levels views clean
+
+help:
+	@echo "make bench        the testbench's eleven runs on the RTL"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model        the Murphi protocol models (outside CI)"
+	@echo "make synth        synthesis of both levels"
+	@echo "make layout       both levels through placement"
+	@echo "make layout-final both levels to routed databases and GDS"
+	@echo "make views        the hand-off views of each level under build/views"
+	@echo "make ci           what CI runs on every landing"
+	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+model:
+	murphi/run.sh
+
+# SIMULATION
+bench:
+	tb/run_bench.sh
+
+fourstate:
+	tools/fourstate.sh
+
+fourstate-netlists: build/isar_echo/final.def build/isar_target/final.def
+	tools/fourstate.sh build/isar_echo/final.v build/isar_target/final.v
+
+# OWN CHECKS
+check-512x64:
+	scripts/check_no_512x64.sh
+
+check-floorplan: check-floorplan-isar_target
+
+scan-flush: build/isar_echo/final.def build/isar_target/final.def
+	$(PYTHON) scripts/scan_flush.py isar_target build/isar_target/final.v --name isar_target
+	$(PYTHON) scripts/scan_flush.py isar_echo build/isar_echo/final.v build/isar_target/final.v --name isar_echo
+
+# Flat timing reads the parasitics that the sign-off run extracted.
+flat-timing:
+	mkdir -p build/owncheck/spef
+	for level in $(LEVELS); do \
+	    ln -sfn ../../signoff/$$level/parasitics/slow_1p08V_125C.spef build/owncheck/spef/$${level}_slow.spef; \
+	    ln -sfn ../../signoff/$$level/parasitics/fast_1p32V_m40C.spef build/owncheck/spef/$${level}_fast.spef; \
+	done
+	scripts/flat_timing.sh build/isar_echo/final.v build/isar_target/final.v \
+	    'build/owncheck/spef/isar_echo_{corner}.spef' 'build/owncheck/spef/isar_target_{corner}.spef'
+
+own-checks:
+	status=0; \
+	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
+	             fourstate fourstate-netlists flat-timing; do \
+	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
+	    else echo "OWN $$check FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+# SIGN-OFF, EARLY
+early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
+	$(SIGNOFF) run signoff/isar_target.toml --early build/isar_target/placed.def \
+	    --out build/signoff/isar_target.early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/isar_echo.toml --early $(SYNTH_DIR)/isar_echo/synth.v \
+	    --out build/signoff/isar_echo.early -j $(SIGNOFF_CORES)
+
+# CONTINUOUS INTEGRATION
+ci-signoff:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	        --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
+	done
+
+ci-layout: platform synth equivalence place-isar_target check-floorplan early
+
+ci: model-test ci-signoff ci-layout
+
+# SIGN-OFF
+# Both levels are rebuilt from the checkout, the partition first since the
+# top reads its views, and each is judged whole.
+signoff-levels:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES); \
+	done
+
+signoff:
+	rm -rf build/platform build/synth build/eqcheck build/isar_target build/isar_echo build/signoff build/views
+	$(MAKE) --no-print-directory platform synth layout-final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+VIEW_CORNERS := slow typ fast
+
+views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target
+	for level in $(LEVELS); do \
+	    mkdir -p build/views/$$level; \
+	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.sdc build/views/$$level/; \
+	done
+	cp $(ABSTRACT_DIR)/isar_target.lef build/views/isar_target/
+	for corner in $(VIEW_CORNERS); do cp $(ABSTRACT_DIR)/isar_target_$$corner.lib build/views/isar_target/; done
+	ls -l build/views/*
+
+clean:
+	rm -rf build/*
