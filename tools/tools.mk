@@ -60,3 +60,11 @@ eqcheck-isar_target: $(SYNTH_DIR)/isar_target/synth.v tools/eqcheck/isar_target.
 # The project's Makefile names steps, not tools.
 .PHONY: equivalence
 equivalence: eqcheck
+
+# TOOL CHECK
+# CI stops here when one of the project's tools is missing.
+.PHONY: tools-check
+tools-check:
+	for tool in $(SYNTH_TOOL) $(EQUIVALENCE_TOOL) laypnr poppy; do \
+	    command -v $$tool >/dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
