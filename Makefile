@@ -95,7 +95,7 @@ ci-signoff:
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-ci: model-test ci-signoff ci-layout
+ci: tools-check model-test ci-signoff ci-layout
 
 # SIGN-OFF
 # Both levels are rebuilt from the checkout, the partition first since the
