@@ -75,3 +75,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan, so the RTL leaves scan_in unread and scan_out tied low"
+
+# The bench runs the whole top around the partition.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
