@@ -81,7 +81,8 @@
       "+test=angles",
       "+test=two_targets",
       "+test=idle_reset",
-      "+test=random"
+      "+test=random",
+      "+test=reply_stall +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -266,9 +266,6 @@ def butterfly(values, i, j):
     a, b = values[i], values[j]
     values[i] = (half(a[0] + b[0]), half(a[1] + b[1]))
     values[j] = (half(a[0] - b[0]), half(a[1] - b[1]))
-    # half(32767 - (-32768)) is 32768, which 16 bits cannot hold and the specification leaves open.
-    if 32768 in values[j]:
-        raise GeneratorError("IFFT difference of 32767 and -32768 does not fit 16 bits")
 
 
 def ifft(line):

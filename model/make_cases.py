@@ -235,8 +235,13 @@ def run_behind(case):
     case.grid(1, 14 * isar.GRID_X, random_samples(rng, 5 * isar.GRID_X))
     case.read(REGISTER_TARGET_ENABLE)
 
-    case.note("pulses 2 and 3")
+    case.note("pulse 2 right behind a grid write of target 0 that ends next to a sample of its line")
+    weights = footprint(case.model.targets[0])
+    _, (x, y) = max((weight, place) for place, weight in weights.items() if place[1] * isar.GRID_X + place[0] >= 4)
+    index = y * isar.GRID_X + x
+    case.grid(0, index - 4, new_values(rng, case.model.targets[0].grid[index - 4:], 4))
     case.descriptor()
+    case.note("pulse 3")
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
@@ -387,6 +392,17 @@ def run_framing(case):
     case.read(REGISTER_PULSE_COUNT)
     check()
 
+    case.note("faults at word 1 and later, in packets for targets 2 and 3")
+    case.stream([header(KIND_DESCRIPTOR, case.next_tag(), 3, 0), header(KIND_DESCRIPTOR, 0x41)])
+    case.word(header(KIND_READ, 0x42, 0, 1), last=True)
+    case.read(REGISTER_ERROR_COUNT)
+    case.stream([header(KIND_READ, case.next_tag(), 3, 1), REGISTER_ID])
+    case.word(header(KIND_DESCRIPTOR, 0x43), last=True)
+    case.packet([header(KIND_GRID, case.next_tag(), 2, 5), 100])
+    case.packet([header(KIND_MOTION, case.next_tag(), 3, 3), PHASE, 0x1111, 0x2222])
+    case.packet([header(KIND_GRID, case.next_tag(), 2, 6), 200, 0x1234_5678, 0x0BAD_F00D])
+    check()
+
     case.note("length errors at the header")
     case.packet([header(KIND_READ, case.next_tag(), 0, 0)])
     case.packet([header(KIND_READ, case.next_tag(), 0, 2), REGISTER_ID, REGISTER_ID])
@@ -447,10 +463,32 @@ def run_reply_stall(case):
     case.end()
 
 
+def full_scale_grid(rng):
+    """Row 16 and column 32 at full scale, zero elsewhere.
+
+    At aspect 0 and phase 0 the line is row 16 almost unchanged, and the
+    twiddles saturate both ways. At aspect 90 degrees and phase 45 degrees the
+    line is column 32, whose rows 0 to 3 drive the phase rotation into
+    saturation both ways. Rows 16 and 18 then give the first butterfly of a
+    32-point line the differences 32767 - (-32768) in Q and in I.
+    """
+    samples = [(0, 0)] * isar.GRID_SAMPLES
+    for x in range(isar.GRID_X):
+        samples[16 * isar.GRID_X + x] = (rng.choice((32767, -32768)), rng.choice((32767, -32768)))
+    column = {0: (32767, 32767), 1: (-32768, -32768), 2: (32767, -32768), 3: (-32768, 32767),
+              16: (-32768, -32768), 18: (-32768, 32767)}
+    for y, sample in column.items():
+        samples[y * isar.GRID_X + 32] = sample
+    return samples
+
+
 def run_clip(case):
     rng = case.rng
     for target in range(3):
         case.full_grid(target, scatterer_grid(rng))
+    case.note("target 3 at full scale")
+    # seed 11 gives a row 16 whose twiddle products saturate in all four directions at 32 points
+    case.grid(3, 0, full_scale_grid(random.Random(11)))
     case.note("target 0 at 448, target 1 walking below 0, target 2 at the top of RANGE, target 3 disabled")
     case.motion(0, 0, motion_words(1, 5000, 0, 448.0, 0.0, 0x0400, 100))
     case.motion(1, 0, [1, 30000, 2688, -3763 & isar.MASK32, 0x9000 | (64 << 16)])
@@ -458,15 +496,19 @@ def run_clip(case):
     case.motion(3, 0, motion_words(0, 0, 0, 300.0, 0.0, 0, 0))
 
     case.timed_descriptor()
-    case.note("target 0 to 449.25, target 2 rate to the most negative")
+    case.note("target 0 to 449.25, target 2 rate to the most negative, target 3 enabled on row 16")
     case.motion(0, RANGE, [fixed(449.25)])
     case.motion(2, RANGE_RATE, [0x8000_0000])
+    case.motion(3, CONTROL, [1])
     case.descriptor()
-    case.note("target 0 to 480, walking up by 10.75 a pulse")
+    case.note("target 0 to 480, walking up by 10.75 a pulse, target 3 on column 32 at 45 degrees")
     case.motion(0, RANGE, [fixed(480.0), fixed(10.75)])
+    case.motion(3, ASPECT, [16384])
+    case.motion(3, PHASE, [0x2000])
     case.descriptor()
-    case.note("target 2 rate to the most positive")
+    case.note("target 2 rate to the most positive, target 3 disabled")
     case.motion(2, RANGE_RATE, [0x7FFF_FFFF])
+    case.motion(3, CONTROL, [0])
     for _ in range(4):
         case.descriptor()
     case.wait_echoes()
@@ -490,7 +532,9 @@ def run_angles(case):
     case.descriptor()
     case.descriptor()
 
-    for aspects, rate in (((8192, 24576, 40960, 57344), 0), ((4660, 21845, 38229, 60000), 0),
+    # At 5200 a 64-point line starts on grid samples (3, 0) and (4, 0). 32735 and 49119
+    # are the aspects whose cosine and sine round below -32767.
+    for aspects, rate in (((8192, 24576, 40960, 57344), 0), ((5200, 21845, 32735, 49119), 0),
                           ((12345, 27306, 45000, 54613), -3)):
         case.note("aspects %s" % (aspects,))
         for target, aspect in enumerate(aspects):
@@ -498,9 +542,14 @@ def run_angles(case):
         case.descriptor()
 
     case.note("equal profiles at one delay, targets 2 and 3 in opposite phase, so that the sum saturates in target order")
+    # At aspect 63896 the strong scatterer falls on a bin at 32 and at 64 points.
     for target in range(4):
         phase = 0x8000 if target >= 2 else 0
-        case.motion(target, ASPECT, [0, fixed(100.0), 0, phase])
+        case.motion(target, ASPECT, [63896, fixed(100.0), 0, phase])
+    case.descriptor()
+    case.note("the same with the pairs swapped, so that the sum saturates below")
+    for target in range(4):
+        case.motion(target, PHASE, [0 if target >= 2 else 0x8000])
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
@@ -508,6 +557,48 @@ def run_angles(case):
 
     edges = set().union(*(target.coverage for target in case.model.targets))
     assert case.model.points == 32 or {"right", "top", "bottom"} <= edges, edges
+
+
+def footprint(target):
+    """Largest interpolation weight of every grid sample that the target's next line reads."""
+    ca, sa = isar.cordic(target.registers[ASPECT] & 0xFFFF)
+    weights = {}
+    for k in range(target.points):
+        t = k - target.points // 2
+        xt = 32 * 32768 + t * ca
+        yt = 16 * 32768 + t * sa
+        ix, fx = xt >> 15, xt & 32767
+        iy, fy = yt >> 15, yt & 32767
+        for dx, dy, weight in ((0, 0, (32768 - fx) * (32768 - fy)), (1, 0, fx * (32768 - fy)),
+                               (0, 1, (32768 - fx) * fy), (1, 1, fx * fy)):
+            place = (ix + dx, iy + dy)
+            if 0 <= place[0] < isar.GRID_X and 0 <= place[1] < isar.GRID_Y:
+                weights[place] = max(weights.get(place, 0), weight)
+    return weights
+
+
+def partner_writes(case, target):
+    """Single-sample writes next to samples that the next line reads.
+
+    Each write goes to the other half of the macro word that holds a read
+    sample, with the complement of that sample, once for every bank, macro
+    and word half. A write that leaks into the other half of its word then
+    changes the line.
+    """
+    weights = footprint(case.model.targets[target])
+    used = set()
+    for bank, macro, word_half in ((b, m, h) for b in (0, 1) for m in (0, 1) for h in (0, 1)):
+        choices = []
+        for (x, y), weight in weights.items():
+            other = (x - 2 if word_half else x + 2, y)
+            if (isar.bank_place(x, y)[:2] != (bank, macro) or (x >> 1) & 1 != word_half
+                    or (x, y) in used or other in used):
+                continue
+            choices.append((weight, (x, y), other))
+        weight, read, other = max(choices)
+        used |= {read, other}
+        value = isar.unpack_sample(~isar.pack_sample(case.grid_value(target, *read)) & isar.MASK32)
+        case.grid(target, other[1] * isar.GRID_X + other[0], [value])
 
 
 def run_two_targets(case):
@@ -520,6 +611,9 @@ def run_two_targets(case):
     case.motion(2, 0, motion_words(0, 24000, 30, 160.0, -1.0, 0x3000, 20))
     case.motion(3, 0, motion_words(1, 34000, 60, 150.2, -0.75, 0x4000, -800))
     case.read(REGISTER_TARGET_ENABLE)
+    case.note("single samples written beside the samples that the first lines read")
+    partner_writes(case, 1)
+    partner_writes(case, 3)
 
     case.timed_descriptor()
     case.read(REGISTER_STATUS, idle=150)

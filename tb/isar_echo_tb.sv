@@ -78,6 +78,7 @@ module isar_echo_tb;
   bit stall_run = 1'b0;
   bit workload_run = 1'b0;
   bit checks_enabled = 1'b0;
+  bit raw_resets = 1'b0;
   bit quiet = 1'b0;
 
   logic [35:0] counts [0:3];
@@ -684,7 +685,6 @@ module isar_echo_tb;
 
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 32'h0;
     link_valid = 1'b0;
@@ -692,12 +692,17 @@ module isar_echo_tb;
     link_data = 32'h0;
     reply_ready = 1'b1;
 
+    // Every run starts its reset in test mode, so that the raw reset pins reach the logic once.
+    // With +test_mode the whole run stays in test mode.
+    test_mode = 1'b1;
+
     if ($value$plusargs("period_ns=%f", core_period) && core_period <= 0.5)
       fail_now($sformatf("core clock period %0.3f ns is not usable", core_period));
     core_clock_enable = 1'b1;
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test=NAME given");
     void'($value$plusargs("seed=%d", seed));
+    raw_resets = $test$plusargs("test_mode");
     stall_state = 32'h9E37_79B9 ^ seed;
     if (stall_state == 32'h0)
       stall_state = 32'h1;
@@ -705,12 +710,15 @@ module isar_echo_tb;
     workload_run = (test_name == "workload");
     case_folder = {"tests/cases/", test_name};
     load_case();
-    $display("run %0s: core period %0.3f ns, %0d script lines, %0d echoes, %0d reply words%0s",
+    $display("run %0s: core period %0.3f ns, %0d script lines, %0d echoes, %0d reply words%0s%0s",
              test_name, core_period, script_lines, expected_echoes, expected_replies,
-             stall_run ? $sformatf(", reply stalls from seed %0d", seed) : "");
+             stall_run ? $sformatf(", reply stalls from seed %0d", seed) : "",
+             raw_resets ? ", test mode" : "");
 
     // reset release, core first
-    #100.0;
+    #50.0;
+    test_mode = raw_resets;
+    #50.0;
     core_rst_n = 1'b1;
     #60.0;
     link_rst_n = 1'b1;

@@ -53,26 +53,35 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
 fi
 
 # RUNS
-runs=("$@")
-if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload behind core_reset link_reset framing reply_stall clip angles two_targets idle_reset random)
+# Each run is a plusargs entry of the design file, or a case name given here.
+runs=()
+if [ $# -eq 0 ]; then
+  while IFS= read -r entry; do
+    runs+=("$entry")
+  done < <(python3 -c 'import json; [print(p) for p in json.load(open("designs/isar_echo.json"))["bench"]["plusargs"]]')
+else
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
 fi
 failed=0
-for run in "${runs[@]}"; do
+for entry in "${runs[@]}"; do
+  run=$(sed -e 's/+test=//; s/ +/,/g; s/+//g' <<< "$entry")
   log=$build/$run.log
   start=$(date +%s.%N)
-  "$build/obj/isar_echo_tb" "+test=$run" +period_ns=8.51 > "$log" 2>&1
+  read -r -a plusargs <<< "$entry"
+  "$build/obj/isar_echo_tb" "${plusargs[@]}" +period_ns=8.51 > "$log" 2>&1
   status=$?
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
 
   # Verilator's own closing lines start with "- " and follow the bench's last line.
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
-    printf '%-12s PASS %6s s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    printf '%-22s PASS %6s s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 '^BENCH FAIL' "$log" || echo "exit status $status, last line: $last")
-    printf '%-12s FAIL %6s s  %s\n' "$run" "$seconds" "$reason"
+    printf '%-22s FAIL %6s s  %s\n' "$run" "$seconds" "$reason"
   fi
 done
 echo "$(( ${#runs[@]} - failed )) of ${#runs[@]} runs pass, logs in $build/"
