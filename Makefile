@@ -89,7 +89,7 @@ early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
 # CONTINUOUS INTEGRATION
 ci-signoff:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	        --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
 	done
 
