@@ -6,8 +6,9 @@ plan alone, by working concrete cases through it. Each row below is a
 failing case that the review showed, with the fix that went into the plan
 and the run that covers it. Rows 2.1 to 2.5 come from a second review of the
 plan. Bench runs and scripts are those listed in plan.rst (Verification).
-So far only the two protocol models have been run. The bench runs, scripts
-and run records named below have not been run yet.
+The two protocol models and all twelve bench runs have been run and pass
+(the bench under the sign-off's bench check). Items marked open have not
+been run yet, or do not pass yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ and run records named below have not been run yet.
      - The partitions stand in one row along the north edge, pins facing a
        strip along the south edge that holds all top logic. No link crosses
        a channel.
-     - floorplan check (pin sides, channel widths), top global route run
-       record (open)
+     - floorplan check (pin sides, channel widths), placement trial record
+       (top global route, 13 overflow tracks)
    * - 2
      - A grid sample sent right behind a descriptor was written near cycle
        4, before the gather read the grid from cycle 70.
@@ -40,7 +41,8 @@ and run records named below have not been run yet.
        the work ends near cycle 1,000.
      - serious
      - N is 32 or 64, and any other value stops elaboration.
-     - elaboration check in ``isar_pkg``, ``workload`` figures
+     - elaboration check in ``isar_target`` and ``isar_echo_datapath``,
+       ``workload`` figures (512 cycles, 1,024 cycles)
    * - 4
      - A core reset in the middle of a 2,048-sample grid write left the
        intake reading sample 701 as a header. Dropping only the header of an
@@ -58,7 +60,8 @@ and run records named below have not been run yet.
      - ``core_rst_n`` and ``scan_en`` enter the partition unregistered. The
        reset comes from the top's synchronizer with its ``test_mode``
        bypass.
-     - scan shift simulation through every chain (open)
+     - scan shift simulation through every chain (run on the placed
+       partition; open for the routed levels)
    * - 6
      - With the reply FIFO full, READ(A) past the crossing and a link reset,
        the reply to A came out later as if it answered READ(B).
@@ -89,8 +92,7 @@ and run records named below have not been run yet.
      - Area is estimated with flip-flops at 63.5 um2 and other cells at
        about 10 um2. The partition outline comes from the first synthesis
        and the top is sized from the partition's die.
-     - first synthesis run record (open), utilization and aspect check in
-       CI
+     - first synthesis run record, utilization and aspect check in CI
    * - 10
      - The top's SRAMs could miss the grid. TopMetal1 runs parallel to their
        upright Metal4 supply pins, and the VDD band is 47 um of the 2P
@@ -129,7 +131,7 @@ and run records named below have not been run yet.
      - serious
      - Each reply is one 64-bit entry, sent by a link-side serializer that a
        core reset does not clear. An offered word stays offered until taken.
-     - ``core_reset`` (reset with a reply half taken), ``reply_stall``
+     - ``reply_stall`` (core reset while a reply is offered), ``core_reset``
    * - 2.4
      - An asynchronous core reset inside a tile-bank write can corrupt
        stored samples, while the plan said grids survive the reset. The host
