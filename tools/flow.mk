@@ -6,7 +6,7 @@
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 PYTHON ?= python3
 
 LAYOUT_NETLIST_isar_target ?= build/synth/isar_target/synth.v
@@ -20,8 +20,17 @@ ABSTRACT_CORNERS := slow typ fast
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/isar_target.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/isar_target_$(corner).lib)
 
-layout_results = build/$(1)/results/ihp-sg13g2/$(1)/base
-layout_reports = build/$(1)/reports/ihp-sg13g2/$(1)/base
+layout_results = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
+layout_reports = build/$(1)/reports/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
+layout_logs = build/$(1)/logs/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
+
+# laypnr's hold repair pads ends that already meet the margin too, which an
+# ECO keeps to the ends that miss it.
+LAYOUT_ECO_REPAIR_ARGS ?= -hold_missed_only
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it (ns).
+LAYOUT_SKEW_isar_target ?= 0.1
+LAYOUT_SKEW_isar_echo ?= 0.1
 
 # One call of the stock flow for level $(1); the stages follow as targets.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,7 +40,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST_$(1))) \
-  SDC_FILE=$(abspath $(LAYOUT_SDC_$(1)))
+  SDC_FILE=$(abspath $(LAYOUT_SDC_$(1))) \
+  LAYOUT_TREE_ARGS="-max_skew $(LAYOUT_SKEW_$(1))"
 
 layout_def = ODB_FILE=$(1) DEF_FILE=$(2) \
   $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
@@ -49,9 +59,17 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
   $(abspath $(LAYOUT_PLATFORM))/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(abspath $(ABSTRACT_DIR))/isar_target.lef
 
-LAYOUT_REPORTS := flow/common/report_placed.tcl flow/isar_target/abstract.tcl
-LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
-LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
+# Scripts of the stages after placement are left out of the floorplan's inputs.
+LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
+LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl
+LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl
+LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
+LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
+
+# Final views of one flow variant, copied next to the stage databases
+layout_final = for view in odb def v spef sdc gds; do \
+    cp $(call layout_results,$(1),$(2))/6_final.$$$$view build/$(1)/final.$$$$view; \
+  done; cp $(call layout_logs,$(1),$(2))/6_report.log build/$(1)/final_report.log
 
 # STAGES OF ONE LEVEL
 define LAYOUT_LEVEL
@@ -90,27 +108,68 @@ build/$(1)/placed_timing.rpt: build/$(1)/placed.odb flow/common/report_placed.tc
 build/$(1)/%.png: build/$(1)/%.def scripts/render_layout.tcl
 	$(call layout_picture,$$<,$$@,$(LAYOUT_LEFS_$(1)))
 
+# CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1)
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/routed.odb
+final-$(1): build/$(1)/final.def build/$(1)/final.gds build/$(1)/final.png
+
+build/$(1)/cts.odb: build/$(1)/placed.odb flow/common/clock_tree.tcl $(5)
+	$(call layout_flow,$(1)) do-cts
+	cp $(call layout_results,$(1))/4_cts.odb $$@
+	cp $(call layout_reports,$(1))/clock_tree.rpt build/$(1)/clock_tree.rpt
+
+build/$(1)/grt.odb: build/$(1)/cts.odb $(3)
+	$(call layout_flow,$(1)) do-5_1_grt
+	cp $(call layout_results,$(1))/5_1_grt.odb $$@
+	cp $(call layout_logs,$(1))/5_1_grt.log build/$(1)/grt.log
+
+build/$(1)/routed.odb: build/$(1)/grt.odb
+	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call layout_results,$(1))/5_route.odb $$@
+	cp $(call layout_logs,$(1))/5_2_route.log build/$(1)/route.log
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.gds &: build/$(1)/routed.odb $(4)
+	$(call layout_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call layout_final,$(1),base)
+
+# The ECO reads the sign-off's parasitics of the routed layout, so it runs
+# on request, after a sign-off run of the timing checks.
+eco-$(1): build/$(1)/final.odb flow/$(1)/eco.tcl flow/common/eco.tcl
+	$(call layout_flow,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$(abspath $(call layout_results,$(1)))/6_final.odb \
+	  ECO_SDC=$(abspath $(call layout_results,$(1)))/6_final.sdc \
+	  ECO_PARASITICS=$(abspath build/signoff/$(1)_timing/parasitics) \
+	  ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)"
+	$(call layout_flow,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$(call layout_final,$(1),eco)
+	$(call layout_picture,build/$(1)/final.def,build/$(1)/final.png,$(LAYOUT_LEFS_$(1)))
+
 build/$(1)/floorplan_check.txt: build/$(1)/placed.def flow/$(1)/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $$< --config flow/$(1)/config.mk \
 	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) > $$@.tmp || (cat $$@.tmp; exit 1)
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call LAYOUT_LEVEL,isar_target,))
-$(eval $(call LAYOUT_LEVEL,isar_echo,$(ABSTRACT_VIEWS)))
+$(eval $(call LAYOUT_LEVEL,isar_target,,,,))
+$(eval $(call LAYOUT_LEVEL,isar_echo,$(ABSTRACT_VIEWS),flow/isar_echo/antennas.tcl,build/isar_target/final.gds,flow/isar_echo/link_tree.tcl))
 
 # PARTITION ABSTRACT
-# Written from the placed database for now, each corner in its own session.
-$(ABSTRACT_VIEWS) &: build/isar_target/placed.odb flow/isar_target/abstract.tcl
+# Written from the routed database with its extracted wires, each corner in
+# a session of its own.
+$(ABSTRACT_VIEWS) &: build/isar_target/final.odb flow/isar_target/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	for corner in $(ABSTRACT_CORNERS); do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) \
-	  ABSTRACT_DB=$(abspath build/isar_target/placed.odb) \
-	  ABSTRACT_SDC=$(abspath $(call layout_results,isar_target))/3_place.sdc \
+	  ABSTRACT_DB=$(abspath build/isar_target/final.odb) \
+	  ABSTRACT_SPEF=$(abspath build/isar_target/final.spef) \
+	  ABSTRACT_SDC=$(abspath $(LAYOUT_SDC_isar_target)) \
 	  $(call layout_flow,isar_target) run RUN_SCRIPT=$(CURDIR)/flow/isar_target/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-.PHONY: abstract-isar_target layout
+.PHONY: abstract-isar_target layout layout-final
 abstract-isar_target: $(ABSTRACT_VIEWS)
 layout: layout-isar_target layout-isar_echo
+layout-final: final-isar_target final-isar_echo
