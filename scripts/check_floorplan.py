@@ -30,7 +30,7 @@ SCAN_PORTS = {
 PARTITION_SCAN_BITS = {index: (index // 6, index % 6) for index in range(24)}
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
-REPEATER = re.compile(r"^sg13g2_(buf|inv)_")
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")  # hold repair puts delay cells on chains
 TIE = re.compile(r"^sg13g2_tie")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 

@@ -16,12 +16,13 @@ set width_um [expr { double([$die dx]) / [$block getDbUnitsPerMicron] }]
 set resolution [expr { $width_um / 2000.0 }]
 
 # CELLS, MACROS, PINS AND BLOCKAGES
-# Supply straps are left out, so that the cells under them show.
+# Supply straps and filler cells are left out, so that the logic shows.
 proc render { resolution path } {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

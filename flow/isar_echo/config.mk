@@ -15,7 +15,8 @@ ABSTRACT_DIR ?= $(PROJECT_DIR)/build/isar_target/abstract
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
   $(ABSTRACT_DIR)/isar_target.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds) \
+  $(PROJECT_DIR)/build/isar_target/final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(ABSTRACT_DIR)/isar_target_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
@@ -48,10 +49,26 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/macro_channels.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place.tcl
 
-# CLOCK TREE AND ROUTING
-# Liberty's fanout limit of 8 binds the tree's leaves too.
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too. The partitions'
+# clock pins are sinks with the insertion delay that their views give.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+# The arguments replace the flow's own, so the two above are repeated, and
+# the tool include adds its bound on skew.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) $(LAYOUT_TREE_ARGS)
+# Timing is repaired in the hook, after the port budgets have been moved to
+# the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export LEVEL_TREE_TCL = $(LEVEL_DIR)/link_tree.tcl
+export SETUP_SLACK_MARGIN = 0.05
+# Hold into the SRAMs needs this much at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+
+# ROUTING
+# Antenna diodes go beside the partitions' pins before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -24,12 +24,17 @@ set sdc $folder/$::env(DESIGN_NAME)_$corner.sdc
 set target [open $sdc w]
 puts $target [join $kept "\n"]
 close $target
-read_sdc $sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# ROUTED WIRES
+# The tree is built, so the port delays count from the mean clock arrival and
+# the clock is propagated into every arc of the view.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ABSTRACT_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
+report_clock_latency -digits 3
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $folder/$::env(DESIGN_NAME)_$corner.lib
 if { $corner == "slow" } {

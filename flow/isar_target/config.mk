@@ -44,10 +44,25 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/macro_channels.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place.tcl
 
-# CLOCK TREE AND ROUTING
-# Liberty's fanout limit of 8 binds the tree's leaves too.
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too. Root buffers
+# 400 um apart gave a tree of 7 to 9 levels here, where 100 um gave 28
+# levels and 0.8 ns of spread.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+# The arguments replace the flow's own, so the two above are repeated, and
+# the tool include adds its bound on skew.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) $(LAYOUT_TREE_ARGS)
+# Timing is repaired in the hook, after the port budgets have been moved to
+# the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+# Hold into the SRAMs needs this much at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
