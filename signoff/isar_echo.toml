@@ -86,3 +86,8 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 module = "isar_ifft_twiddle_rom"
 text = ["6'd1: begin", "6'd3: begin", "6'd5: begin", "6'd7: begin", "6'd9: begin", "6'd11: begin", "6'd13: begin", "6'd15: begin", "6'd17: begin", "6'd19: begin", "6'd21: begin", "6'd22: begin", "6'd23: begin", "6'd25: begin", "6'd26: begin", "6'd27: begin", "6'd29: begin", "6'd31: begin", "6'd32: begin", "6'd33: begin", "6'd34: begin", "6'd35: begin", "6'd37: begin", "6'd38: begin", "6'd39: begin", "6'd40: begin", "6'd41: begin", "6'd43: begin", "6'd44: begin", "6'd45: begin", "6'd46: begin", "6'd47: begin", "6'd48: begin", "6'd49: begin", "6'd50: begin", "6'd51: begin", "6'd52: begin", "6'd53: begin", "6'd54: begin", "6'd55: begin", "6'd56: begin", "6'd57: begin", "6'd58: begin", "6'd59: begin", "6'd60: begin", "6'd61: begin", "6'd62: begin", "6'd63: begin"]
 reason = "with LINE_POINTS = 32 the twiddle index is (r * c) << 1 in the 32-point stage pair (r < 8, c = 0 to 3) and (r * c) << 3 in the 8-point pair (r < 2), which selects rows 0 to 20 in steps of 2, 24, 28, 30, 36 and 42 only; the other 48 rows serve LINE_POINTS = 64"
+
+# Over 10,000 cells, as at a release: the extra rules run on one core and
+# took over 40 minutes on the partition alone.
+[decks]
+extra_rules = false

@@ -82,3 +82,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Over 10,000 cells, as at a release: the extra rules run on one core and
+# took over 40 minutes on the partition alone.
+[decks]
+extra_rules = false

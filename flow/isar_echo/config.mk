@@ -26,11 +26,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Width: four partition dies of 1239.36 um, three channels of 39.84 um and
-# margins of 9.6 um. Height: about half the width, 670 rows and margins of
-# 7.56 um, which leaves a strip of 1296.54 um under the partitions.
-export DIE_AREA = 0 0 5096.16 2547.72
-export CORE_AREA = 9.6 7.56 5086.56 2540.16
+# Width: four partition dies of 1175.52 um, three channels of 39.84 um and
+# margins of 9.6 um. Height: about half the width, 636 rows and margins of
+# 7.56 um, which leaves a strip of 1232.28 um under the partitions.
+export DIE_AREA = 0 0 4840.8 2419.2
+export CORE_AREA = 9.6 7.56 4831.2 2411.64
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

@@ -20,12 +20,12 @@ export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Core 1220.16 x 1220.94 um (2542 sites by 323 rows) holds the four macros
-# (372,700 um2) and about 430,000 um2 of cells after scan, tree and repair at
+# Core 1156.32 x 1156.68 um (2409 sites by 306 rows) holds the four macros
+# (372,700 um2) and about 335,000 um2 of cells after scan, tree and repair at
 # close to 53%. Die margins of 20 sites and 2 rows keep every layer's tracks
 # on the cell grid.
-export DIE_AREA = 0 0 1239.36 1236.06
-export CORE_AREA = 9.6 7.56 1229.76 1228.5
+export DIE_AREA = 0 0 1175.52 1171.80
+export CORE_AREA = 9.6 7.56 1165.92 1164.24
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

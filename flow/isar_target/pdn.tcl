@@ -16,12 +16,15 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 -offset 13.6
 
 # EDGE STRAPS
-# The regular straps leave VDD 49 um short of the core's west edge and VSS
-# 70 um short of its east edge, where the rails are fed from one side only.
-# One more strap of each stands at those edges.
+# The regular straps can leave VDD and VSS tens of um short of the core's
+# west and east edges, where the rails are fed from one side only. One more
+# strap of each stands at those edges, the VSS one 10.56 um inside the east
+# edge whatever the core's width.
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 1.0 \
   -number_of_straps 1 -nets VDD
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 1209.6 \
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr { double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset [expr { $core_width - 10.56 }] \
   -number_of_straps 1 -nets VSS
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
