@@ -15,9 +15,10 @@ CONTENT_DATES := $(shell mkdir -p build && $(PYTHON) scripts/content_dates.py bu
 include tools/tools.mk
 include tools/flow.mk
 
+
 .PHONY: help cases model-test model bench fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
-        signoff signoff-levels views clean
+        signoff signoff-levels eco-top views clean
 
 help:
 	@echo "make bench        the testbench's eleven runs on the RTL"
@@ -105,9 +106,16 @@ signoff-levels:
 	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES); \
 	done
 
+# The top's hold ECO reads the parasitics of a sign-off timing run.
+eco-top:
+	$(SIGNOFF) run signoff/isar_echo.toml --only parasitics \
+	    --out build/signoff/isar_echo_timing -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory eco-isar_echo
+
 signoff:
 	rm -rf build/platform build/synth build/eqcheck build/isar_target build/isar_echo build/signoff build/views
 	$(MAKE) --no-print-directory platform synth layout-final
+	$(MAKE) --no-print-directory eco-top
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -564,24 +564,39 @@ flip-flop delays (1,400 flip-flops) and the four line receivers (1,244
 flip-flops). The planned total is corrected to 90,000 cells.
 
 The partition's area at N = 32 is 2,743 flip-flops (134,400 um2 before the
-scan swap, about 174,000 um2 as scan flip-flops at 63.5 um2) and 13,600
-other cells (129,500 um2), about 304,000 um2 of cells. With 15 to 20% for
-the clock tree and repair and the four macros of 784.48 x 118.78 um
-(372,700 um2), cells and macros come to 722,000 to 737,000 um2. A core of
-1,220 x 1,221 um (1.49 mm2) puts that at 48 to 50%, and the placed 53% target
-is reached with the scan flip-flops and repair of the final database
-(runs/runs.rst gives the measured figure). The macro stack is 784 um wide
-and, with 4 x 118.78 um of macros and two 80 um channels, about 640 um high.
-It leaves a column about 436 um wide to the east and about 560 um to the
-south for the logic.
+scan swap, about 174,000 um2 as scan flip-flops at 63.5 um2) and 13,100
+other cells (124,600 um2), about 300,000 um2 of cells. The routed partition
+of the first pass had 335,000 um2 of cells after scan, tree and repair
+(runs/backend_first_pass.rst), which with the four macros of 784.48 x
+118.78 um (372,700 um2) makes 708,000 um2. At 53% that needs a core of
+1.336 mm2, so the core is 1,156.32 x 1,156.68 um (2,409 sites by 306 rows of
+the kit's 0.48 x 3.78 um site). The macro stack is 784 um wide and, with 4 x
+118.78 um of macros and two 80 um channels, about 640 um high. It leaves a
+column about 372 um wide to the east and about 515 um to the south for the
+logic.
 
-The top is sized from the partition's die (1,239.36 x 1,236.06 um). Its
-width is four partitions, three channels of 39.84 um (the 40 um limit
-rounded down to the 0.48 um site grid) and two 9.6 um margins, 5,096.16 um,
-and the 2:1 outline sets its height to 2,547.72 um. The partition row takes
-1,243.6 um of that from the north edge, which leaves a strip of about
-1,296 um. The strip is far from full: the top's own cells (about 954,000 um2
-with its macros) take about 15% of its 6.6 mm2.
+The top is sized from the partition's die. Its width is four partitions,
+three channels of 39.84 um (the 40 um limit rounded down to the 0.48 um
+site grid) and two 9.6 um margins, 4,840.8 um, and the 2:1 outline sets its
+height to 2,419.2 um (636 rows and two 7.56 um margins). The partition row
+takes 1,171.8 um of that from the north edge of the core, which leaves a
+strip of 1,232.28 um. The strip is far from full: the top's own cells (about
+954,000 um2 with its macros at synthesis) take about 16% of its 5.9 mm2.
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit e0dcbda on. Later RTL changes need a reason
+from a report, a review or a failing test. The frozen outlines, in um, are:
+
+=============  =========================  ====================================
+level          die                        core
+=============  =========================  ====================================
+isar_target    1,175.52 x 1,171.80        (9.60, 7.56) to (1,165.92, 1,164.24),
+                                          1,156.32 x 1,156.68
+isar_echo      4,840.80 x 2,419.20        (9.60, 7.56) to (4,831.20, 2,411.64),
+                                          4,821.60 x 2,404.08
+=============  =========================  ====================================
 
 Power grid
 ----------
@@ -590,9 +605,14 @@ The static IR drop is within 3% a rail in all, shared as 1.5% in the
 partition (fed at its pins) and 1.5% in the top (fed at the strap ends),
 because the drops of the two levels add.
 
-In the partition the grid is Metal5 stripes, which cross the SRAMs' upright
-Metal4 supply pins (VDDARRAY! joined to VDD), and TopMetal1 straps, which
-carry the partition's supply pins.
+In the partition the grid is TopMetal1 straps (4 um at a 75.6 um pitch),
+which carry the partition's supply pins and feed the Metal1 rails directly,
+with one more strap of each net at the west and east edges. Metal5 stripes
+(2 um at a 20 um pitch) run over each SRAM as a macro grid and cross its
+upright Metal4 supply pins (VDDARRAY! joined to VDD). The plan had Metal5
+stripes over the whole core, but the grid builder rejects Metal5 stripes
+parallel to the Metal1 rails as the rails' next level (PDN-0179), so Metal5
+stands only over the macros.
 
 In the top the grid is TopMetal2 straps running east and west, fed at both
 ends on the west and east edges, TopMetal1 straps over the strip, and a
