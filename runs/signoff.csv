@@ -1,0 +1,15 @@
+name,figure,value
+isar_target,bench_echo_latency_cycles,1024
+isar_target,bench_pulse_cycles,512
+isar_target,cell_area_um2,336001
+isar_target,core_area_um2,1.33749e+06
+isar_target,die_area_um2,1.37747e+06
+isar_target,excepted_endpoints,0
+isar_target,exceptions,2
+isar_target,hold_slack_ns,0.064373
+isar_target,period_ns,8.51
+isar_target,power_mw,11.3133
+isar_target,setup_slack_ns,0.092575
+isar_target,synth_cells,16378
+isar_target,timed_endpoints,12678
+isar_target,wire_length_um,1.09127e+06

@@ -1,0 +1,53 @@
+Sign-off of the partition
+=========================
+
+``make synth layout-final`` rebuilt the partition from synthesis to GDS on
+the frozen outline (commit e0dcbda, flow of commit 3ff78c3), and
+``signoff run signoff/isar_target.toml`` judged it whole, with the kit's
+main DRC rules (the extra rules are left out for designs over 10,000 cells,
+as at a release). A first whole run with ``--record`` failed only on the
+rows of signoff/pending, under which nothing failed any more; with the rows
+removed, the second run gave::
+
+    PASS  slack        42 of 42 items passed, 144 s
+    PASS  lvs          10 of 10 items passed, 587 s
+    PASS  drc          3 of 3 items passed, 597 s
+    PASS  mutants      2 of 2 items passed, 618 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS isar_target: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Figures
+-------
+
+=============================  ==========================================
+figure                         value
+=============================  ==========================================
+setup slack, func slow         +0.093 ns (``core_rst_n`` recovery path)
+setup slack, func fast / typ   +2.855 / +2.107 ns
+hold slack, func fast          +0.064 ns
+hold slack, shift fast         +0.064 ns
+clock latency (slow, mean)     1.342 ns
+clock skew / port skew         0.180 / 0.086 ns
+clock slew (typical)           63 ps
+utilization                    52.99%
+die / core                     1,175.52 x 1,171.80 / 1,156.32 x 1,156.68 um
+placed cells / logic cells     20,015 / 15,846
+power at the workload          11.31 mW (clock 3.15, macros 1.40)
+static IR drop                 1.4 mV (0.11%), limit 1.5%
+wire length                    1,091,266 um (Metal2 to Metal5)
+router and DRC violations      0 and 0
+coverage lines / branches      100% / 99.4%
+mutants all / control          90% / 80%
+=============================  ==========================================
+
+The setup slack at the slow corner is set by the reset input, whose budget
+gives the top's synchronizer and wire 4.0 ns of the period, ahead of the
+partition's reset tree. All data paths have more margin (the flow's own
+report gives +0.36 ns on them). The 180 compare points of the interpolator's
+products rest on 20,000 random cycles in the rtl check, as its note says;
+eqcheck's proof of the synthesized netlist (``make equivalence``) covers
+them.
+
+What was not run here: the kit's extra DRC rules and its density rules, the
+stricter antenna deck of the kit, and flat timing across the levels, which
+is a run of its own.
