@@ -22,7 +22,7 @@ Figures
 =============================  ==========================================
 figure                         value
 =============================  ==========================================
-setup slack, func slow         +0.093 ns (``core_rst_n`` recovery path)
+setup slack, func slow         +0.093 ns (stepper to interpolator product)
 setup slack, func fast / typ   +2.855 / +2.107 ns
 hold slack, func fast          +0.064 ns
 hold slack, shift fast         +0.064 ns
@@ -40,13 +40,15 @@ coverage lines / branches      100% / 99.4%
 mutants all / control          90% / 80%
 =============================  ==========================================
 
-The setup slack at the slow corner is set by the reset input, whose budget
-gives the top's synchronizer and wire 4.0 ns of the period, ahead of the
-partition's reset tree. All data paths have more margin (the flow's own
-report gives +0.36 ns on them). The 180 compare points of the interpolator's
+The setup slack at the slow corner is set by the interpolator's first
+multiplier stage, from ``u_stepper.fraction_x_delay`` to
+``u_interpolator.g_component[0].row_product[30]``, with a data path of
+7.82 ns. The reset input, whose budget gives the top's synchronizer and wire
+4.0 ns of the period, has +0.75 ns. The 180 compare points of the interpolator's
 products rest on 20,000 random cycles in the rtl check, as its note says;
-eqcheck's proof of the synthesized netlist (``make equivalence``) covers
-them.
+the equiv check proved the final netlist equal to the synthesized one,
+and the equivalence proof of ``make equivalence`` proves the synthesized
+netlist equal to the RTL.
 
 What was not run here: the kit's extra DRC rules and its density rules, the
 stricter antenna deck of the kit, and flat timing across the levels, which

@@ -52,7 +52,16 @@ for mode in func shift; do
     verdict=PASS
     # A warning can mean a constraint that matched nothing, so it fails the run too.
     # OpenROAD's notice that its hierarchical link is new (ORD-0011) is the one exception.
-    warnings=$(grep -i -E '^\[?warning' "$log" | grep -c -v 'ORD-0011')
+    # The netlists leave out physical-only cells, so the parasitics name the
+    # antenna diodes (the router's ANTENNA_* and the top's partition_antenna_*)
+    # that the netlists lack. Only those warnings are let through; each
+    # diode's pin capacitance, a fraction of a fF, is then left out.
+    # core_clk and link_clk are asynchronous, and their crossings are held
+    # by set_max_delay, so the timer's note that they share no period
+    # (warning 1010) is expected too.
+    warnings=$(grep -i -E '^\[?warning' "$log" | grep -v 'ORD-0011' \
+      | grep -v -E '^Warning 1010: No common period was found between clocks core_clk and link_clk' \
+      | grep -c -v -E 'spef line [0-9]+, (net|instance) (ANTENNA_|partition_antenna_)[^ ]* not found')
     if [ $status -ne 0 ] || [ -z "$line" ] || grep -q -E '^(FLAT ERROR|Error|\[ERROR)' "$log"; then
       verdict="FAIL (exit $status, see $log)"
     elif [ "$warnings" -ne 0 ]; then
