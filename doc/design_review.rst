@@ -60,8 +60,8 @@ been run yet, or do not pass yet.
      - ``core_rst_n`` and ``scan_en`` enter the partition unregistered. The
        reset comes from the top's synchronizer with its ``test_mode``
        bypass.
-     - scan shift simulation through every chain (run on the placed
-       partition; open for the routed levels)
+     - scan flush through all 32 chains of the routed netlists
+       (``make scan-flush``, passes)
    * - 6
      - With the reply FIFO full, READ(A) past the crossing and a link reset,
        the reply to A came out later as if it answered READ(B).
@@ -82,8 +82,8 @@ been run yet, or do not pass yet.
      - serious
      - All four macros lie horizontally (R0 or MX) in one stack against the
        north edge.
-     - floorplan check (macro orientation), sign-off macro and grid checks
-       (open)
+     - floorplan check (macro orientation), sign-off macros and grid
+       checks at both levels (pass)
    * - 9
      - The line buffer alone is 2,048 x 63.5 um2 = 130,000 um2, 45% of the
        first cell estimate. A realistic 352,000 um2 gives a 1.21 to 1.23 mm
@@ -100,14 +100,15 @@ been run yet, or do not pass yet.
        a TopMetal2 strap.
      - minor
      - A Metal5 macro grid at a pitch of 20 um or less over the top's SRAMs.
-     - unconnected-supply check in CI, sign-off grid checks at the top
-       (open)
+     - unconnected-supply check in CI, sign-off grid and macros checks
+       at the top (pass)
    * - 11
      - After power-up, targets that were never loaded gather random words at
        delay 0 and put unknown values on ``echo_data``.
      - minor
      - ``CONTROL.enable``, cleared by reset. A disabled target sends zeros.
-     - ``two_targets``, ``idle_reset``, four-state simulation
+     - ``two_targets``, ``idle_reset``, four-state check on the RTL and
+       the routed netlists (passes)
    * - 2.1
      - With a 9-bit coarse delay a receding target that steps from 511 to
        512 reappears whole at address 0, and one that steps from 0 to -1

@@ -77,3 +77,43 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - not run
      - -
      - placement_trial.rst
+   * - first pass to GDS (7383524)
+     - isar_target
+     - routed, GDS
+     - +1.060
+     - 0
+     - +0.024
+     - 971 (adjusted)
+     - 0 router
+     - 335,220 cells
+     - backend_first_pass.rst
+   * - first pass to GDS with ECO (7383524)
+     - isar_echo
+     - routed, GDS, hold ECO
+     - +0.493
+     - 0
+     - +0.054
+     - 5
+     - 0 router
+     - -
+     - backend_first_pass.rst
+   * - sign-off on the frozen outline (e0dcbda, 3ff78c3)
+     - isar_target
+     - SIGNOFF PASS
+     - +0.093
+     - 0
+     - +0.064
+     - -
+     - 0 (DRC and router)
+     - 336,001 cells
+     - signoff_isar_target.rst
+   * - flat timing (bfa9def, efeb559)
+     - both
+     - flat STA, four copies
+     - -0.180
+     - -
+     - +0.005
+     - -
+     - -
+     - -
+     - flat_timing.rst
