@@ -96,7 +96,11 @@ ci-signoff:
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-ci: tools-check model-test ci-signoff ci-layout
+CI_STAGES := tools-check model-test ci-signoff ci-layout
+
+# Make reaches this recipe only when every stage has passed.
+ci: $(CI_STAGES)
+	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 # SIGN-OFF
 # Both levels are rebuilt from the checkout, the partition first since the
