@@ -117,3 +117,13 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - -
      - -
      - flat_timing.rst
+   * - whole sign-off run (3ff78c3)
+     - isar_echo
+     - 27 checks passed, killed before the verdict
+     - +0.454
+     - 0
+     - +0.054
+     - 5
+     - decks' reports 0, not judged
+     - -
+     - signoff_isar_echo.rst

@@ -19,8 +19,8 @@ SRAMs and about 90,000 cells at a line length of 32 points.
 Figures come from the sign-off runs of commit 3ff78c3 (partition and top
 rebuilt from synthesis to GDS; the partition's passing run is recorded at
 commit bfa9def) unless the row names another run. The top's figures are
-from its whole sign-off run on that layout, which had passed every check
-but DRC when these figures were taken (see Status). The run records are in
+from its whole sign-off run on that layout, which passed every check that
+finished but was killed before its verdict (see Status). The run records are in
 runs/.
 
 | target | specification | measured | run |
@@ -57,18 +57,15 @@ four-state check on the RTL and the netlists, and the scan flush through all
 
 Open:
 
-- The top's whole sign-off run (layout of commit 3ff78c3) passed lock,
-  design, size, bench, coverage, mutants, structure, equiv, rtl, crossings,
-  gatesim, placement, macros, grid, routing, antenna, power, ir, lvs,
-  parasitics, corners, slack, clocks, electrical, sdc, constrained and
-  exceptions. Its DRC had found no marker in the tiled front-end and
-  back-end decks, and its well and connectivity deck, which runs on one
-  core over the whole 11.7 mm2 die, had not finished after 50 minutes when
-  this commit was made. The top therefore has no verdict yet and is not
-  signed off.
+- The top's whole sign-off run (layout of commit 3ff78c3) passed every
+  check that finished, 27 of them, LVS and IR included, but gave no
+  verdict: the machine ran out of memory after 94 minutes, with a second
+  run beside it, and killed it while the DRC was being judged
+  (runs/signoff_isar_echo.rst). The DRC decks' own reports held no marker.
+  The top is not signed off.
 - Commit efeb559 moves the top's core reset synchronizer (flat timing's
-  tightest boundary path rose from +0.33 to +0.79 ns); the top's sign-off on
-  that layout was started and had not finished either.
+  tightest boundary path rose from +0.33 to +0.79 ns); no whole sign-off
+  run of that layout has finished.
 - Flat timing fails by 0.180 ns at the slow corner on the interpolator's
   first multiplier stage inside each partition, which has +0.093 ns in the
   partition's own sign-off; the cause is not found (signoff/pending,
@@ -79,7 +76,7 @@ Open:
 ## Use
 
 The test command, which CI runs, is `make ci`. It runs the model's
-self-checks, `signoff run --only lock,design,bench,mutants` at both levels,
+self-checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 synthesis, the equivalence proof, the partition through global placement
 with the floorplan check, and `signoff run --early` on both levels.
 
