@@ -117,7 +117,7 @@ eco-top:
 	$(MAKE) --no-print-directory eco-isar_echo
 
 signoff:
-	rm -rf build/platform build/synth build/eqcheck build/isar_target build/isar_echo build/signoff build/views
+	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views
 	$(MAKE) --no-print-directory platform synth layout-final
 	$(MAKE) --no-print-directory eco-top
 	status=0; \
