@@ -105,10 +105,15 @@ ci: $(CI_STAGES)
 # SIGN-OFF
 # Both levels are rebuilt from the checkout, the partition first since the
 # top reads its views, and each is judged whole.
+# Both levels run even when the first fails; the target fails if either does.
+# --record writes each run's figures to runs/signoff.csv.
 signoff-levels:
+	status=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES); \
-	done
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) --record \
+	        || status=1; \
+	done; \
+	exit $$status
 
 # The top's hold ECO reads the parasitics of a sign-off timing run.
 eco-top:
