@@ -38,7 +38,12 @@ if { $mode ni {func shift} } {
 }
 
 # LIBRARIES
-set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+# The Liberty files are the flow's own copies in the platform folder that
+# `make platform` writes, the ones synthesis, layout and sign-off read. The
+# kit's libs.ref holds another release of the standard-cell Liberty (its
+# slow xor2_1 is about 2% slower), which put a partition path 0.27 ns behind
+# the partition's own timing run.
+set platform [file normalize [flat_setting platform [file join $project build platform]]]
 switch -- $corner {
   slow {
     set cell_corner slow_1p08V_125C
@@ -52,9 +57,9 @@ switch -- $corner {
     flat_fail "corner '$corner' is neither slow nor fast"
   }
 }
-set libraries [list [file join $kit sg13g2_stdcell lib sg13g2_stdcell_$cell_corner.lib]]
+set libraries [list [file join $platform lib sg13g2_stdcell_$cell_corner.lib]]
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  lappend libraries [file join $kit sg13g2_sram lib ${macro}_$macro_corner.lib]
+  lappend libraries [file join $platform lib ${macro}_$macro_corner.lib]
 }
 foreach library $libraries {
   if { ![file readable $library] } {
@@ -68,10 +73,10 @@ foreach library $libraries {
 # against LEF views, which the standalone timer does without.
 set in_openroad [llength [info commands ord::get_db]]
 if { $in_openroad } {
-  read_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
-  read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+  read_lef [file join $platform lef sg13g2_tech.lef]
+  read_lef [file join $platform lef sg13g2_stdcell.lef]
   foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    read_lef [file join $kit sg13g2_sram lef $macro.lef]
+    read_lef [file join $platform lef $macro.lef]
   }
 }
 foreach netlist [list $top_netlist $target_netlist] {
