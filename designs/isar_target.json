@@ -71,7 +71,9 @@
       "+test=two_targets",
       "+test=idle_reset",
       "+test=random",
-      "+test=reply_stall +test_mode"
+      "+test=reply_stall +test_mode",
+      "+test=behind_gather",
+      "+test=short_reset +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

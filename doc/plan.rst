@@ -694,6 +694,10 @@ run               what it exercises
 ``idle_reset``    core reset with the link idle between packets, the next packet
                   taken whole
 ``random``        seeded random packets, pulses and resets
+``behind_gather`` grid writes behind each descriptor to the samples that the
+                  last quarter of a line reads, which the gather must not see
+``short_reset``   in test mode, core resets with no clock edge inside them at
+                  chosen cycles of a pulse, then reload and checked pulses
 ================  ==============================================================
 
 The protocol models give two rules that the testbench must watch as
@@ -702,6 +706,13 @@ assertions in every run, because neither can be forced from the ports:
 - a partition's gather never writes a line word that has not been sent,
 - no window macro and no IFFT delay RAM is read and written at one address
   in the same cycle.
+
+The second rule is asserted in the RTL (``a_ports_apart`` in the window
+manager, ``a_ram_ports_apart`` in the butterflies). The first has no
+assertion yet. No run reaches it either, because the sequencer drains all
+four lines by about cycle 300 of a pulse and the next gather starts after
+cycle 567, so removing the gather's hold passes every run
+(tests/cases/README.rst). This stays open.
 
 The project's own scripts cover what the sign-off command does not:
 

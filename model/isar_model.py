@@ -47,6 +47,7 @@ OP_HOLD_REPLY = 4
 OP_WAIT_ECHOES = 5
 OP_WAIT_REPLIES = 6
 OP_AT_READY = 7
+OP_RESET_IN_PULSE = 8
 OP_END = 15
 
 
@@ -492,6 +493,7 @@ class EchoModel:
         self.inside_packet = False
         self.link_dropping = False
         self.previous_transfer = 0.0
+        self.descriptor_take = None
         self.clear_core()
 
     def clear_core(self):
@@ -518,6 +520,7 @@ class EchoModel:
         self.timeline.transfer(idle)
         self.previous_transfer = self.timeline.now
         self.inside_packet = not last
+        self.descriptor_take = None
 
         if self.link_dropping:
             if timed:
@@ -689,6 +692,7 @@ class EchoModel:
             info.append((enabled, delay))
         self.echoes.append([pack_sample(sample) for sample in window])
         self.pulse_info.append(info)
+        self.descriptor_take = time
         self.finish(time)
 
     # events
@@ -719,6 +723,17 @@ class EchoModel:
         line.core_reset(cycles)
         self.link_dropping = self.inside_packet
         self.clear_core()
+
+    def reset_in_pulse(self, cycles, cycle):
+        # The testbench counts the cycle from the echo_mark of the descriptor just sent.
+        if self.descriptor_take is None:
+            raise GeneratorError("reset in a pulse that does not follow its descriptor")
+        if cycle < 3:
+            raise GeneratorError("reset in a pulse before its cycle 3")
+        line = self.timeline
+        line.now = max(line.now, self.descriptor_take + cycle * CORE_NS)
+        self.descriptor_take = None
+        self.core_reset(cycles)
 
     def link_reset(self, cycles):
         line = self.timeline
@@ -798,6 +813,8 @@ class EchoModel:
                 self.wait_replies(data)
             elif op == OP_AT_READY:
                 pass
+            elif op == OP_RESET_IN_PULSE:
+                self.reset_in_pulse(arg, data)
             elif op == OP_END:
                 break
             else:

@@ -86,6 +86,10 @@ class Case:
         self.emit(isar.script_entry(isar.OP_LINK_RESET, cycles))
         self.model.link_reset(cycles)
 
+    def reset_in_pulse(self, cycle, cycles=0):
+        self.emit(isar.script_entry(isar.OP_RESET_IN_PULSE, cycles, cycle))
+        self.model.reset_in_pulse(cycles, cycle)
+
     def idle(self, cycles):
         self.emit(isar.script_entry(isar.OP_IDLE, cycles))
         self.model.idle(cycles)
@@ -242,6 +246,46 @@ def run_behind(case):
     case.grid(0, index - 4, new_values(rng, case.model.targets[0].grid[index - 4:], 4))
     case.descriptor()
     case.note("pulse 3")
+    case.descriptor()
+    case.wait_echoes()
+    case.read(REGISTER_PULSE_COUNT)
+    case.end()
+
+
+def late_samples(target):
+    """Grid indices of the samples that the last quarter of the target's next line reads."""
+    ca, sa = isar.cordic(target.registers[ASPECT] & 0xFFFF)
+    places = set()
+    for k in range(3 * target.points // 4, target.points):
+        t = k - target.points // 2
+        xt = 32 * 32768 + t * ca
+        yt = 16 * 32768 + t * sa
+        ix, fx = xt >> 15, xt & 32767
+        iy, fy = yt >> 15, yt & 32767
+        for dx, dy, weight in ((0, 0, (32768 - fx) * (32768 - fy)), (1, 0, fx * (32768 - fy)),
+                               (0, 1, (32768 - fx) * fy), (1, 1, fx * fy)):
+            if weight:
+                places.add((ix + dx, iy + dy))
+    indices = sorted(y * isar.GRID_X + x for x, y in places)
+    assert indices[-1] - indices[0] < isar.GRID_X, "late samples span more than one row"
+    return indices[0], indices[-1] + 1
+
+
+def run_behind_gather(case):
+    rng = case.rng
+    for target in range(4):
+        case.full_grid(target, scatterer_grid(rng))
+    case.note("all four targets at aspect 0, so that a line reads one row from left to right")
+    for target in range(4):
+        case.motion(target, 0, motion_words(1, 0, 0, 40.0 + 110.0 * target, 0.0, 0x1000 * target, 500))
+
+    case.timed_descriptor()
+    for target in range(4):
+        case.note("pulse %d, then the samples of target %d's last quarter line rewritten right behind it" % (target + 1, target))
+        case.descriptor()
+        first, end = late_samples(case.model.targets[target])
+        case.grid(target, first, new_values(rng, case.model.targets[target].grid[first:], end - first))
+    case.note("pulse 5 reads every rewritten sample")
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
@@ -630,6 +674,38 @@ def run_two_targets(case):
     case.end()
 
 
+def reload(case, rng, targets=range(4)):
+    for target in targets:
+        case.full_grid(target, scatterer_grid(rng))
+        case.motion(target, 0, motion_words(1, rng.randrange(65536), rng.randint(-200, 200),
+                                            rng.uniform(20.0, 400.0), rng.uniform(-2.0, 2.0),
+                                            rng.randrange(65536), rng.randint(-2000, 2000)))
+
+
+def run_short_reset(case):
+    rng = case.rng
+    reload(case, rng)
+    case.note("reference pulse")
+    case.timed_descriptor()
+    case.wait_echoes()
+
+    # Cycles 100 and 101 fall in the middle of the gather, one in each phase of the
+    # two-cycle point, and cycle 200 in the middle of target 0's line in the IFFT.
+    for cycle in (100, 101, 200):
+        case.note("core reset between two clock edges in cycle %d of a pulse, which is cancelled" % cycle)
+        case.descriptor(idle=IDLE_BEFORE_TIMED)
+        case.reset_in_pulse(cycle)
+        case.read(REGISTER_PULSE_COUNT)
+        case.read(REGISTER_TARGET_ENABLE)
+        case.note("targets 0 and 1 reloaded, two pulses")
+        reload(case, rng, (0, 1))
+        case.timed_descriptor()
+        case.descriptor()
+        case.wait_echoes()
+        case.wait_replies()
+    case.end()
+
+
 def run_idle_reset(case):
     rng = case.rng
     case.full_grid(2, scatterer_grid(rng))
@@ -818,6 +894,8 @@ RUNS = {
     "two_targets": run_two_targets,
     "idle_reset": run_idle_reset,
     "random": run_random,
+    "behind_gather": run_behind_gather,
+    "short_reset": run_short_reset,
 }
 
 

@@ -256,6 +256,7 @@ module isar_echo_tb;
 
   int latency_first = -1;
   bit latency_same = 1'b1;
+  int marks_seen = 0;
 
   function automatic void forget_workload();
     workload_marks = 0;
@@ -376,6 +377,40 @@ module isar_echo_tb;
     @(negedge link_clk);
   endtask
 
+  // A reset of zero cycles falls between two core clock edges. Only the raw pin of test mode
+  // lets such a reset reach the logic without the synchronizer's two edges.
+  task automatic reset_in_pulse(input int line, input int cycles, input int cycle);
+    int marks;
+    int waited;
+    if (cycle < 3)
+      fail_now($sformatf("script line %0d: a reset in a pulse must come in cycle 3 or later", line));
+    if (cycles == 0 && !raw_resets)
+      fail_now($sformatf("script line %0d: a core reset between two clock edges needs +test_mode", line));
+
+    // cycle 3 starts at the first edge after the echo_mark was sampled
+    marks = marks_seen;
+    waited = 0;
+    while (marks_seen == marks) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 2 * WAIT_LIMIT)
+        watchdog($sformatf("script line %0d: no echo_mark within %0d core cycles", line, waited));
+    end
+    repeat (cycle - 3) @(posedge core_clk);
+
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    forget_workload();
+    if (cycles == 0) begin
+      #(core_period / 2.0);
+    end else begin
+      repeat (cycles) @(posedge core_clk);
+      #(core_period / 4.0);
+    end
+    core_rst_n = 1'b1;
+    @(negedge link_clk);
+  endtask
+
   task automatic pulse_link_reset(input int cycles);
     @(posedge link_clk);
     #(LINK_PERIOD / 4.0);
@@ -438,6 +473,7 @@ module isar_echo_tb;
           wait_link_ready(line);
           offer_word(line, entry[32], entry[31:0], entry[40]);
         end
+        4'd8: reset_in_pulse(line, arg, int'(entry[31:0]));
         4'd15: ended = 1'b1;
         default: fail_now($sformatf("script line %0d: unknown op %0d", line, op));
       endcase
@@ -538,6 +574,7 @@ module isar_echo_tb;
       end
       mark_count++;
     end
+    marks_seen++;
     if (workload_run && workload_marks < FIGURE_DEPTH) begin
       workload_mark_edge[workload_marks] = core_edges;
       workload_marks++;
