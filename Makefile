@@ -134,13 +134,13 @@ signoff:
 # HAND-OFF VIEWS
 VIEW_CORNERS := slow typ fast
 
-views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target
+views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target abstract-isar_echo
 	for level in $(LEVELS); do \
 	    mkdir -p build/views/$$level; \
 	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.sdc build/views/$$level/; \
+	    cp build/$$level/abstract/$$level.lef build/views/$$level/; \
+	    for corner in $(VIEW_CORNERS); do cp build/$$level/abstract/$${level}_$$corner.lib build/views/$$level/; done; \
 	done
-	cp $(ABSTRACT_DIR)/isar_target.lef build/views/isar_target/
-	for corner in $(VIEW_CORNERS); do cp $(ABSTRACT_DIR)/isar_target_$$corner.lib build/views/isar_target/; done
 	ls -l build/views/*
 
 clean:
