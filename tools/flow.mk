@@ -61,7 +61,8 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
 
 # Scripts of the stages after placement are left out of the floorplan's inputs.
 LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
-LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl
+LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl \
+  flow/isar_echo/abstract.tcl
 LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl
 LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
 LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
@@ -169,7 +170,26 @@ $(ABSTRACT_VIEWS) &: build/isar_target/final.odb flow/isar_target/abstract.tcl
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-.PHONY: abstract-isar_target layout layout-final
+# TOP VIEWS
+# The top's own LEF and Liberty for chip integration, from the database after
+# the hold ECO, each corner in a session of its own.
+TOP_VIEW_DIR := build/isar_echo/abstract
+TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
+
+$(TOP_VIEWS) &: build/isar_echo/final.odb flow/isar_echo/abstract.tcl
+	mkdir -p $(TOP_VIEW_DIR)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) \
+	  VIEW_DB=$(abspath build/isar_echo/final.odb) \
+	  VIEW_SPEF=$(abspath build/isar_echo/final.spef) \
+	  VIEW_SDC=$(abspath $(LAYOUT_SDC_isar_echo)) \
+	  $(call layout_flow,isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: abstract-isar_target abstract-isar_echo layout layout-final
 abstract-isar_target: $(ABSTRACT_VIEWS)
+abstract-isar_echo: $(TOP_VIEWS)
 layout: layout-isar_target layout-isar_echo
 layout-final: final-isar_target final-isar_echo
