@@ -26,16 +26,22 @@ synthesized netlist              both       ``synth``                   ``synth/
 GDS, DEF, netlist, SPEF, SDC     partition  ``final-isar_target``       ``isar_target/final.*``
 LEF, Liberty and SDC per corner  partition  ``abstract-isar_target``    ``isar_target/abstract/``
 GDS, DEF, netlist, SPEF, SDC     top        ``final-isar_echo``         ``isar_echo/final.*``
-LEF and Liberty                  top        planned (``views``)         not built yet
+LEF, Liberty and SDC per corner  top        ``abstract-isar_echo``      ``isar_echo/abstract/``
+all of the above, collected      both       ``views``                   ``views/LEVEL/``
 ===============================  =========  ==========================  ==============================
 
 ``make layout-final`` runs both final targets. A top target builds the
 partition through routing first, because the top's layout reads the
 partition's abstract, written from the routed partition, and the top's GDS
-takes in the partition's GDS and the SRAM layouts. The partition's Liberty
-views are written at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -55 C) corners. The top's own LEF and Liberty are planned for
-``make views``, which the Makefile names but does not define yet. The SDC
+takes in the partition's GDS and the SRAM layouts. The top's final views
+come from the database after its hold ECO (``make eco-top``), which
+``make signoff`` runs before the sign-off. Each Liberty view is written at
+the slow (1.08 V, 125 C), typical (1.20 V, 25 C) or fast (1.32 V, -40 C for
+the cells) corner in a session of its own, with propagated clocks and the
+routed parasitics, from the functional SDC without its ``set_driving_cell``
+lines. The timing model leaves out exceptions given with ``-through`` or
+``-to``, which in the top are the ``set_max_delay`` limits of the clock
+crossings, so the top's model is tighter than the block on those arcs. The SDC
 files take the clock reference of their port budgets from a procedure of
 the sign-off command (``/opt/signoff/sdc.tcl``), so they are read where that
 command is installed. ``make check-512x64`` searches every netlist, DEF and
@@ -44,12 +50,12 @@ GDS that the flow writes for the withdrawn 512x64 SRAM.
 Outline and pins
 ----------------
 
-The top's die is 5,096.16 by 2,547.72 um (2:1), with its core from
-(9.6, 7.56) to (5,086.56, 2,540.16) um. Its width is four partition dies of
-1,239.36 by 1,236.06 um, three channels of 39.84 um and two margins of
-9.6 um (plan.rst, Sizes from the first synthesis). The partitions stand R0
-in one row along the north edge, and the top's logic and four SRAMs fill the
-strip of about 1,296 um below them. Signals inside the block use Metal2 to
+The top's die is 4,840.80 by 2,419.20 um (2:1), with its core from
+(9.60, 7.56) to (4,831.20, 2,411.64) um. Its width is four partition dies of
+1,175.52 by 1,171.80 um, three channels of 39.84 um and two margins of
+9.6 um (plan.rst, RTL freeze and outlines). The partitions stand R0 in one
+row along the north edge of the core, and the top's logic and its four SRAMs
+fill the strip of 1,232.28 um below them. Signals inside the block use Metal2 to
 TopMetal1, and TopMetal2 carries the supply straps across the whole die.
 
 The pins sit in groups on the west, east and south edges, six routing
@@ -88,7 +94,8 @@ The block has one supply, ``VDD`` and ``VSS``, and the SRAMs' array supply
 The static IR drop is budgeted at 3% a rail, 1.5% in the partition from its
 pins and 1.5% in the top from the strap ends, because the drops of the two
 levels add. The drop in the chip's grid up to the strap ends is therefore
-outside the top's share. Neither IR drop nor power has been measured yet.
+outside the top's share. The figures of the last sign-off runs are in
+README.md.
 
 Clocks and resets
 -----------------
@@ -103,7 +110,10 @@ scan_clk  both clock ports        40.0 ns              shift  every register
 
 The functional clocks are asynchronous, and every path between them runs
 through the link FIFO or the reply FIFO. The partitions' clock pins are
-sinks of the top's clock tree, which has not been built yet.
+sinks of the top's clock tree, which is built to the insertion delay that the
+partition's Liberty views give. The clock latency of the block's own views
+is printed in the log of each view's session
+(``build/isar_echo/logs/.../abstract_CORNER.log``).
 
 The chip must provide the resets as follows:
 
@@ -132,7 +142,7 @@ delay is the time that the chip's path needs from the pin to the next edge.
 Minimum delays are 0 for every port. Every input is assumed to be driven by
 an ``sg13g2_buf_4`` and every output to carry 10 fF, in both modes. The
 chip's clock to these ports must allow for the block's insertion delay,
-which will come with the routed views.
+which the block's Liberty views contain.
 
 ==================================================================  ========  =====  =============
 ports                                                               clock     mode   chip budget
@@ -249,12 +259,6 @@ top's scan pins. The chip's test controller holds ``scan_en`` and
 Status
 ------
 
-The design is not signed off. As README.md (Status) records, clock trees,
-routing, GDS and the sign-off run of both levels are open, and every item
-not yet judged stands in signoff/pending with its reason. No view has been
-built from a routed layout. The only layout timing is a placement trial of
-the N = 64 netlists before repair, at the slow corner with ideal clocks
-(-0.202 ns in the partition, +0.644 ns in the top, runs/placement_trial.rst),
-while the design is now built at N = 32. Hold, IR drop, power and the clock
-insertion delay have not been measured. Every figure in README.md names the
-run and commit that it comes from.
+README.md (Status) says what is signed off and what is open, and names the
+run and commit of every figure. Items not yet met stand in signoff/pending
+with their reasons.
