@@ -21,7 +21,7 @@ include tools/flow.mk
         signoff signoff-levels eco-top views clean
 
 help:
-	@echo "make bench        the testbench's fourteen runs on the RTL"
+	@echo "make bench        the testbench's twelve runs on the RTL"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model        the Murphi protocol models (outside CI)"
 	@echo "make synth        synthesis of both levels"

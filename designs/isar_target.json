@@ -69,10 +69,8 @@
       "+test=clip",
       "+test=angles",
       "+test=two_targets",
-      "+test=idle_reset",
       "+test=random",
       "+test=reply_stall +test_mode",
-      "+test=behind_gather",
       "+test=short_reset +test_mode"
     ]
   },

@@ -107,7 +107,7 @@ been run yet, or do not pass yet.
        delay 0 and put unknown values on ``echo_data``.
      - minor
      - ``CONTROL.enable``, cleared by reset. A disabled target sends zeros.
-     - ``two_targets``, ``idle_reset``, four-state check on the RTL and
+     - ``two_targets``, ``core_reset`` (its idle-link part), four-state check on the RTL and
        the routed netlists (passes)
    * - 2.1
      - With a 9-bit coarse delay a receding target that steps from 511 to
@@ -124,7 +124,7 @@ been run yet, or do not pass yet.
      - serious
      - The link side keeps ``inside_packet``, reset only by ``link_rst_n``,
        and drops words after a core reset only when a packet was cut.
-     - ``idle_reset``
+     - ``core_reset`` (its idle-link part)
    * - 2.3
      - A core reset after the host took word 0 of a reply withdrew
        ``reply_valid`` without a transfer. The host then took the first word

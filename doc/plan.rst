@@ -675,10 +675,13 @@ run               what it exercises
                   ``echo_mark`` pulses) and ``FIGURE echo_latency_cycles`` and
                   gives the switching activity for power.
 ``behind``        grid and motion writes right ahead of and right behind a
-                  descriptor, each pulse checked against the model
+                  descriptor, each pulse checked against the model, then grid
+                  writes behind each descriptor to the samples that the last
+                  quarter of a line reads, which the gather must not see
 ``core_reset``    core reset in mid grid load, with pulses in flight and with a
                   reply half taken, then reload and checked pulses, and a word
-                  offered in the first cycle after ``link_ready`` rises
+                  offered in the first cycle after ``link_ready`` rises, then a
+                  core reset with the link idle and the next packet taken whole
 ``link_reset``    link reset in mid packet and with replies held, echoes in
                   flight still on their cycle, a word in the first cycle after
 ``framing``       every malformed packet code, a header with ``link_last``, a
@@ -691,11 +694,7 @@ run               what it exercises
                   boundaries, footprints across the grid edge
 ``two_targets``   two enabled and two disabled targets on shared window
                   addresses, with saturation
-``idle_reset``    core reset with the link idle between packets, the next packet
-                  taken whole
 ``random``        seeded random packets, pulses and resets
-``behind_gather`` grid writes behind each descriptor to the samples that the
-                  last quarter of a line reads, which the gather must not see
 ``short_reset``   in test mode, core resets with no clock edge inside them at
                   chosen cycles of a pulse, then reload and checked pulses
 ================  ==============================================================

@@ -249,6 +249,7 @@ def run_behind(case):
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    behind_gather(case)
     case.end()
 
 
@@ -271,7 +272,7 @@ def late_samples(target):
     return indices[0], indices[-1] + 1
 
 
-def run_behind_gather(case):
+def behind_gather(case):
     rng = case.rng
     for target in range(4):
         case.full_grid(target, scatterer_grid(rng))
@@ -289,7 +290,6 @@ def run_behind_gather(case):
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
-    case.end()
 
 
 def run_core_reset(case):
@@ -332,6 +332,7 @@ def run_core_reset(case):
     case.descriptor(idle=100)
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    idle_reset(case)
     case.end()
 
 
@@ -706,7 +707,7 @@ def run_short_reset(case):
     case.end()
 
 
-def run_idle_reset(case):
+def idle_reset(case):
     rng = case.rng
     case.full_grid(2, scatterer_grid(rng))
     case.motion(2, 0, motion_words(1, 33000, 25, 250.5, 0.5, 0x1800, 70))
@@ -728,7 +729,6 @@ def run_idle_reset(case):
     case.descriptor(idle=50)
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
-    case.end()
 
 
 # RANDOM MIX
@@ -892,9 +892,7 @@ RUNS = {
     "clip": run_clip,
     "angles": run_angles,
     "two_targets": run_two_targets,
-    "idle_reset": run_idle_reset,
     "random": run_random,
-    "behind_gather": run_behind_gather,
     "short_reset": run_short_reset,
 }
 

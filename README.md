@@ -82,7 +82,7 @@ with the floorplan check, and `signoff run --early` on both levels.
 
 | command | what it does |
 |---|---|
-| `make bench` | the testbench's fourteen runs on the RTL |
+| `make bench` | the testbench's twelve runs on the RTL |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
