@@ -16,12 +16,13 @@ include tools/tools.mk
 include tools/flow.mk
 
 
-.PHONY: help cases model-test model bench fourstate fourstate-netlists check-512x64 \
+.PHONY: help cases model-test model bench partition-test fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top views clean
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
+	@echo "make partition-test  the partition testbench on the RTL, lines drained late"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model        the Murphi protocol models (outside CI)"
 	@echo "make synth        synthesis of both levels"
@@ -44,6 +45,9 @@ model:
 # SIMULATION
 bench:
 	tb/run_bench.sh
+
+partition-test:
+	tb/run_partition.sh
 
 fourstate:
 	tools/fourstate.sh
@@ -96,7 +100,7 @@ ci-signoff:
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-CI_STAGES := tools-check model-test ci-signoff ci-layout
+CI_STAGES := tools-check model-test partition-test ci-signoff ci-layout
 
 # Make reaches this recipe only when every stage has passed.
 ci: $(CI_STAGES)
