@@ -708,10 +708,16 @@ assertions in every run, because neither can be forced from the ports:
 
 The second rule is asserted in the RTL (``a_ports_apart`` in the window
 manager, ``a_ram_ports_apart`` in the butterflies). The first has no
-assertion yet. No run reaches it either, because the sequencer drains all
-four lines by about cycle 300 of a pulse and the next gather starts after
-cycle 567, so removing the gather's hold passes every run
-(tests/cases/README.rst). This stays open.
+assertion, and no run of the top's testbench reaches it, because the
+sequencer drains all four lines by about cycle 300 of a pulse and the next
+gather starts after cycle 567. At the partition's own ports ``line_credit``
+is an input, so the partition testbench (tb/isar_target_tb.sv, run by
+``make partition-test`` in CI) forces the late drain. It sends two pulse
+starts back to back with every line credit withheld, then returns one
+credit every five cycles. Both lines must match, word for word and with
+their delays, a run of the same configuration in which every line is
+drained at once, and the second line must start only after the first has
+ended. Removing the gather's hold fails this test (tests/cases/README.rst).
 
 The project's own scripts cover what the sign-off command does not:
 
