@@ -656,7 +656,8 @@ inputs and expected outputs into tests/cases/NAME/, and the self-checking
 testbench (tb/isar_echo_tb.sv) runs them with ``+test=NAME``. The testbench
 is written from this specification and interface.rst by someone other than
 the RTL's author. The partitions are tested where they stand, by the top's
-testbench.
+testbench, and the partition testbench (tb/isar_target_tb.sv) adds the one
+case that the top's ports cannot force, a late line drain.
 
 On every echo the testbench checks all 512 samples, that ``echo_valid`` is
 high for exactly 512 consecutive cycles with ``echo_start`` on the first,
@@ -700,7 +701,8 @@ run               what it exercises
 ================  ==============================================================
 
 The protocol models give two rules that the testbench must watch as
-assertions in every run, because neither can be forced from the ports:
+assertions in every run, because neither can be forced from the top's
+ports:
 
 - a partition's gather never writes a line word that has not been sent,
 - no window macro and no IFFT delay RAM is read and written at one address
