@@ -127,3 +127,33 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - decks' reports 0, not judged
      - -
      - signoff_isar_echo.rst
+   * - release run, make signoff (22b93b5)
+     - isar_target
+     - SIGNOFF PASS
+     - +0.093
+     - 0
+     - +0.064
+     - 2,057 (adjusted)
+     - 0 (DRC and router)
+     - 336,001 cells
+     - signoff_isar_target.rst
+   * - release run, make signoff (22b93b5)
+     - isar_echo
+     - SIGNOFF PASS, hold ECO (5 buffers)
+     - +0.629
+     - 0
+     - +0.056
+     - 1 (adjusted)
+     - 0 (DRC and router)
+     - 523,692 cells
+     - signoff_isar_echo.rst
+   * - flat timing on the release layouts (22b93b5)
+     - both
+     - flat STA, four copies, PASS
+     - +0.093
+     - -
+     - +0.050
+     - -
+     - -
+     - -
+     - flat_timing.rst

@@ -1,4 +1,19 @@
 name,figure,value
+isar_echo,bench_echo_latency_cycles,1024
+isar_echo,bench_pulse_cycles,512
+isar_echo,cell_area_um2,523692
+isar_echo,core_area_um2,1.15915e+07
+isar_echo,die_area_um2,1.17109e+07
+isar_echo,excepted_endpoints,880
+isar_echo,exceptions,20
+isar_echo,hold_slack_ns,0.05554
+isar_echo,max_delays_ns,8
+isar_echo,period_ns,8.51
+isar_echo,power_mw,68.2782
+isar_echo,setup_slack_ns,0.628684
+isar_echo,synth_cells,24513
+isar_echo,timed_endpoints,20498
+isar_echo,wire_length_um,1.88378e+06
 isar_target,bench_echo_latency_cycles,1024
 isar_target,bench_pulse_cycles,512
 isar_target,cell_area_um2,336001

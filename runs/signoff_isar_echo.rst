@@ -1,33 +1,85 @@
-Sign-off of the top, first whole run
-====================================
+Sign-off of the top
+===================
 
-``signoff run signoff/isar_echo.toml --record`` judged the top of commit
-3ff78c3 (rebuilt from synthesis to GDS, with the hold ECO) against the
-partition's passing run. It passed every check that finished:
+Release run
+-----------
 
-::
+``make signoff SIGNOFF_CORES=8`` on a clean clone of commit 22b93b5
+rebuilt both levels from synthesis to GDS, ran the top's hold ECO on the
+parasitics of a sign-off timing run, and then judged the partition and the
+top whole, each with ``--record``. The partition passed first (28 checks,
+runs/signoff_isar_target.rst). The top then gave::
 
-    PASS  bench        16 of 16 items passed, 18 s
-    PASS  mutants      2 of 2 items passed, 499 s
-    PASS  slack        48 of 48 items passed, 997 s
-    PASS  clocks       13 of 13 items passed, 1508 s
-    PASS  ir           2 of 2 items passed, 2047 s
-    PASS  lvs          12 of 12 items passed, 2809 s
+    PASS  bench        16 of 16 items passed, 11 s
+    PASS  gatesim      24 of 24 items passed, 179 s
+    PASS  mutants      2 of 2 items passed, 633 s
+    PASS  slack        48 of 48 items passed, 714 s
+    PASS  clocks       13 of 13 items passed, 813 s
+    PASS  ir           2 of 2 items passed, 1058 s
+    PASS  lvs          12 of 12 items passed, 1594 s
+    PASS  drc          3 of 3 items passed, 3024 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS isar_echo: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-lock, design, size, coverage, structure, equiv, rtl, crossings, gatesim,
-placement, macros, grid, routing, antenna, power, parasitics, corners,
-electrical, sdc, constrained and exceptions passed too. The run gave no
-verdict: after 94 minutes the machine ran out of memory and killed it
-(11 GB resident), because a second whole run of the top, on the layout of
-commit efeb559, and a CI trial ran beside it. At that point the DRC's two
-tiled decks (front and back end) had finished with no marker, and its
-well and connectivity deck, which runs on one core over the whole die,
-took 4,156 s and also wrote no marker; the sign-off had not judged them
-and the levels and record checks had not run.
+The own checks of ``make own-checks`` then passed on the same layouts
+(512x64 search, floorplan of both levels, scan flush, four-state on the RTL
+and the netlists, flat timing), and ``make views`` wrote the hand-off views
+of both levels. The whole run took 74 minutes on 8 cores, 50 of them in the
+top's DRC. No other run shared the machine.
 
-Figures from the flow and the timing runs of that layout: setup +0.454 ns
-and hold +0.054 ns after the ECO at the sign-off's parasitics, clock
-insertion 3.09 ns (core) and 2.99 ns (link) at the slow corner.
+Before the ECO the worst hold slack was +0.022 ns, and 6 endpoints were
+under the repair's hold margin. The ECO added 5 hold buffers and routed 12
+nets again.
 
-What follows: one whole run of the top at a time, on the layout of the
-current commit. The top is not signed off.
+Figures
+-------
+
+=============================  ==========================================
+figure                         value
+=============================  ==========================================
+setup slack, func slow         +0.629 ns (core reset recovery to ``echo_data``)
+setup slack, func typ / fast   +3.613 / +4.010 ns
+hold slack, func fast          +0.067 ns
+hold slack, shift fast         +0.056 ns (``scan_in`` under its input budget)
+clock arrival, slow            core 3.00 ns, link 3.07 ns, scan 3.01 ns
+clock skew / port skew         0.161 / 0.082 ns
+clock slew                     58 ps
+die / core                     4,840.80 x 2,419.20 / 4,821.60 x 2,404.08 um
+utilization                    56.8% (cells 523,692 um2, macros 6,058,114 um2 with the partitions)
+placed cells at the top        30,614 (86,652 cells over both levels)
+power at the workload          68.28 mW (macros with the four partitions 46.91, clock 7.05)
+static IR drop                 0.72 mV (0.060%), limit 1.5%
+wire length                    1,883,780 um (55,781 um on TopMetal1)
+router and DRC violations      0 and 0
+coverage lines / branches      100% / 99.3%
+mutants all / control          90% / 90%
+=============================  ==========================================
+
+The power figure counts each partition with the 11.31 mW of its own run.
+The slack check timed the partitions through their Liberty views, not
+flat; flat timing across both levels is its own run (runs/flat_timing.rst).
+
+What was not run or judged
+--------------------------
+
+- The kit's extra DRC rules (``decks.extra_rules`` is false for designs of
+  over 10,000 cells) and its density rules.
+- DRC and LVS inside the partitions and the kit's SRAMs, which are black
+  boxes at this level. The partition passed both in its own run.
+- The crossing check's note that ``core_rst_n`` is listed with a reason
+  and not verified by it. The reset's synchronizer is exercised by the
+  bench's core_reset and short_reset runs.
+- 305 of 14,940 compare points of the rtl check (the accumulator's write
+  data) rest on 20,000 random cycles, not on a proof.
+
+First whole run
+---------------
+
+The first whole run, on the layout of commit 3ff78c3, passed the 27 checks
+that finished, LVS and IR among them, but gave no verdict. After 94
+minutes the machine ran out of memory (11 GB resident in the DRC) because a
+second whole run of the top and a CI trial ran beside it. Its figures were
+setup +0.454 ns and hold +0.054 ns. Commit efeb559 then moved the core
+reset synchronizer under the middle of the partition row, which raised the
+slow setup slack to +0.629 ns in the release run.

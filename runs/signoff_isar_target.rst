@@ -16,6 +16,20 @@ removed, the second run gave::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS isar_target: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+The release run, ``make signoff`` on a clean clone of commit 22b93b5,
+rebuilt the partition from synthesis and judged it again::
+
+    PASS  slack        42 of 42 items passed, 82 s
+    PASS  lvs          10 of 10 items passed, 340 s
+    PASS  drc          3 of 3 items passed, 381 s
+    PASS  mutants      2 of 2 items passed, 410 s
+    SIGNOFF PASS isar_target: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The 14 figures that it wrote to runs/signoff.csv equal the earlier run's
+in every digit, as the flow runs at a fixed thread count and seed. The
+record check is not applicable in a run with ``--record``, which writes the
+figures instead of comparing them.
+
 Figures
 -------
 
