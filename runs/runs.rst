@@ -157,3 +157,13 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - -
      - -
      - flat_timing.rst
+   * - second release run, make signoff (671f8dd)
+     - both
+     - SIGNOFF PASS at both levels, own checks pass
+     - +0.093 / +0.629
+     - 0
+     - +0.064 / +0.056
+     - 2,057 / 1 (adjusted)
+     - 0 (DRC and router)
+     - as the first
+     - signoff_isar_echo.rst

@@ -28,6 +28,11 @@ and the netlists, flat timing), and ``make views`` wrote the hand-off views
 of both levels. The whole run took 74 minutes on 8 cores, 50 of them in the
 top's DRC. No other run shared the machine.
 
+A second release run on a clean clone of commit 671f8dd, which adds the
+partition testbench and documents, gave SIGNOFF PASS at both levels again,
+passed every own check, and wrote the same 29 figures to runs/signoff.csv
+in every digit. It took 83 minutes.
+
 Before the ECO the worst hold slack was +0.022 ns, and 6 endpoints were
 under the repair's hold margin. The ECO added 5 hold buffers and routed 12
 nets again.

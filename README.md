@@ -20,7 +20,9 @@ Figures come from the release run, `make signoff` on a clean clone of
 commit 22b93b5, which rebuilt both levels from synthesis to GDS and gave
 SIGNOFF PASS at both levels (runs/signoff_isar_target.rst,
 runs/signoff_isar_echo.rst), unless the row names another run. Its figures
-are recorded in runs/signoff.csv.
+are recorded in runs/signoff.csv. A second release run, on a clean clone of
+commit 671f8dd, gave the same verdicts, the same own-check results and the
+same recorded figures in every digit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,8 +51,8 @@ levels from it. The RTL is frozen (doc/plan.rst, "RTL freeze and outlines"),
 with the partition's die at 1,175.52 x 1,171.80 um and the top's at 4,840.8
 x 2,419.2 um.
 
-Later commits add the partition testbench and documents only. They leave
-the RTL, constraints, flow scripts and sign-off configurations as judged.
+The commits after 22b93b5 add the partition testbench and documents only,
+and the second release run of 671f8dd judged the design again after them.
 
 Closed: the specification (doc/), the bit-exact reference model, the RTL of
 both levels at full size, the top-level testbench (twelve runs, coverage
