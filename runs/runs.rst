@@ -133,7 +133,7 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - +0.093
      - 0
      - +0.064
-     - 2,057 (adjusted)
+     - 1,834 (adjusted, after the last repair)
      - 0 (DRC and router)
      - 336,001 cells
      - signoff_isar_target.rst
@@ -163,7 +163,7 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - +0.093 / +0.629
      - 0
      - +0.064 / +0.056
-     - 2,057 / 1 (adjusted)
+     - 1,834 / 1 (adjusted)
      - 0 (DRC and router)
      - as the first
      - signoff_isar_echo.rst

@@ -31,7 +31,8 @@ top's DRC. No other run shared the machine.
 A second release run on a clean clone of commit 671f8dd, which adds the
 partition testbench and documents, gave SIGNOFF PASS at both levels again,
 passed every own check, and wrote the same 29 figures to runs/signoff.csv
-in every digit. It took 83 minutes.
+in every digit. Its final DEF files of both levels are equal, byte for
+byte, to the first run's. It took 83 minutes.
 
 Before the ECO the worst hold slack was +0.022 ns, and 6 endpoints were
 under the repair's hold margin. The ECO added 5 hold buffers and routed 12
