@@ -82,3 +82,9 @@ max = 512
 figure = "bench_echo_latency_cycles"
 min = 1024
 max = 1024
+
+# Frozen outline: 4,840.80 x 2,419.20 um die (2:1, channels of 39.84 um), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 11593700
+max = 11827900

@@ -20,3 +20,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Frozen outline: 1,175.52 x 1,171.80 um die at 53% utilization, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 1363700
+max = 1391200

@@ -1,0 +1,10 @@
+# Variant of isar_target with the kit's extra DRC rules on, for a run of the drc
+# check alone: signoff run signoff/isar_target_extra.toml --only drc.
+include = "signoff/isar_target.common.toml"
+name = "isar_target-extra"
+
+# The extra rules run on one core; the tools' time-outs are doubled.
+patience = 2
+
+[decks]
+extra_rules = true
