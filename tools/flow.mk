@@ -63,7 +63,8 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
 LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
 LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl \
   flow/isar_echo/abstract.tcl
-LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl
+LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl \
+  flow/common/view_netlist.tcl flow/common/view_sdc.tcl
 LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
 LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
 
@@ -193,3 +194,31 @@ abstract-isar_target: $(ABSTRACT_VIEWS)
 abstract-isar_echo: $(TOP_VIEWS)
 layout: layout-isar_target layout-isar_echo
 layout-final: final-isar_target final-isar_echo
+
+# HAND-OFF VIEWS
+# The netlist with supply pins and each mode's constraints, written from the
+# final database, each in a layout session of its own.
+VIEW_MODES := func shift
+
+define LEVEL_VIEWS
+.PHONY: views-$(1)
+views-$(1): build/$(1)/views/$(1)_power.v $(foreach m,$(VIEW_MODES),build/$(1)/views/$(1)_$(m).sdc)
+
+build/$(1)/views/$(1)_power.v: build/$(1)/final.odb flow/common/view_netlist.tcl
+	mkdir -p build/$(1)/views
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlist.tcl \
+	  RUN_LOG_NAME_STEM=view_netlist VIEW_DB=$(abspath build/$(1)/final.odb) \
+	  VIEW_NETLIST=$(abspath $$@.tmp)
+	mv $$@.tmp $$@
+
+build/$(1)/views/$(1)_%.sdc: build/$(1)/final.odb constraints/$(1)_%.sdc flow/common/view_sdc.tcl
+	mkdir -p build/$(1)/views
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl \
+	  RUN_LOG_NAME_STEM=view_sdc_$$* VIEW_DB=$(abspath build/$(1)/final.odb) \
+	  VIEW_CORNER=slow VIEW_SPEF=$(abspath build/$(1)/final.spef) \
+	  VIEW_MODE_SDC=$(abspath constraints/$(1)_$$*.sdc) VIEW_SDC=$(abspath $$@.tmp)
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call LEVEL_VIEWS,isar_target))
+$(eval $(call LEVEL_VIEWS,isar_echo))
