@@ -18,7 +18,7 @@ include tools/flow.mk
 
 .PHONY: help cases model-test model bench partition-test fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
-        signoff signoff-levels eco-top views clean
+        signoff signoff-levels eco-top release views clean
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -31,6 +31,7 @@ help:
 	@echo "make views        the hand-off views of each level under build/views"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
+	@echo "make release      the same under the release bars, then the views"
 
 # MODEL AND CASES
 cases:
@@ -110,11 +111,14 @@ ci: $(CI_STAGES)
 # Both levels are rebuilt from the checkout, the partition first since the
 # top reads its views, and each is judged whole.
 # Both levels run even when the first fails; the target fails if either does.
-# --record writes each run's figures to runs/signoff.csv.
+# --record writes each run's figures to runs/signoff.csv. SIGNOFF_BARS=--release
+# applies the release bars, under which nothing may be open.
+SIGNOFF_BARS ?=
+
 signoff-levels:
 	status=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) --record \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS) \
 	        || status=1; \
 	done; \
 	exit $$status
@@ -135,15 +139,31 @@ signoff:
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
+# RELEASE
+# The sign-off target under the release bars: both levels from the checkout
+# to GDS with the top's ECO, both judged, then the own checks and the views.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
+
 # HAND-OFF VIEWS
+# Each level's views are collected under build/views/LEVEL. A view that
+# is missing or empty fails the target.
 VIEW_CORNERS := slow typ fast
 
-views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target abstract-isar_echo
+views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target abstract-isar_echo \
+       views-isar_target views-isar_echo
 	for level in $(LEVELS); do \
-	    mkdir -p build/views/$$level; \
-	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.sdc build/views/$$level/; \
-	    cp build/$$level/abstract/$$level.lef build/views/$$level/; \
-	    for corner in $(VIEW_CORNERS); do cp build/$$level/abstract/$${level}_$$corner.lib build/views/$$level/; done; \
+	    folder=build/views/$$level; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    for view in odb gds v spef; do cp build/$$level/final.$$view $$folder/$$level.$$view; done; \
+	    cp build/$$level/abstract/$$level.lef $$folder/; \
+	    for corner in $(VIEW_CORNERS); do cp build/$$level/abstract/$${level}_$$corner.lib $$folder/; done; \
+	    cp build/$$level/views/$${level}_power.v build/$$level/views/$${level}_*.sdc $$folder/; \
+	    for view in $$level.odb $$level.gds $$level.v $${level}_power.v $$level.spef $$level.lef \
+	                $(foreach c,$(VIEW_CORNERS),$${level}_$(c).lib) \
+	                $(foreach m,$(VIEW_MODES),$${level}_$(m).sdc); do \
+	        test -s $$folder/$$view || { echo "views: $$folder/$$view is missing or empty"; exit 1; }; \
+	    done; \
 	done
 	ls -l build/views/*
 
