@@ -143,12 +143,36 @@ code  name     failing case and where it is found
                an undefined register address.
 ====  =======  ================================================================
 
-The checks are made word by word in arrival order, and the first that fails
-sets the code. At the header the kind is checked first, then the length
-(code 4), then ``link_last`` against the length. At word 1 the range is
-checked before ``link_last``. A range error at word 1 writes nothing.
-Samples and values that arrived before a short error stay written, and a
-long packet has written all the words within its stated length.
+The checks are made word by word in arrival order, and within a word in
+the order below. The first check that fails sets the code, so a word that
+shows two faults gives the code of the earlier check and no other.
+
+===========  ===============================================================
+word         checks in order
+===========  ===============================================================
+header       kind (1), then length (4), then ``link_last`` against the
+             length (2 or 3)
+word 1       range (4), then ``link_last`` against the length (2 for a grid
+             or motion write, 3 for a read)
+words 2 on   ``link_last`` against the length (2 or 3)
+===========  ===============================================================
+
+The range of a grid or motion write is found at word 1 from the stated
+count, and a range error at word 1 writes nothing, even where the packet
+would pass the end only at a later word. A payload word is therefore never
+out of range. For example, each of these gives code 4: a grid write past
+the end of the grid with ``link_last`` on word 1, a motion write past
+register 4 with ``link_last`` on word 1, a read of an undefined register
+without ``link_last``, and a read of length 2 with ``link_last`` on its
+header.
+
+The intake forwards every grid sample and motion value before it checks
+its ``link_last``, so the word that shows a short or long packet is written
+like those before it. A short packet writes its samples or values up to
+and including the one with ``link_last``. A long packet writes all its
+stated samples or values, the last one included, and only the words after
+it are dropped. A value written to ``CONTROL`` this way also updates its
+bit in ``TARGET_ENABLE``.
 
 Replies
 -------
@@ -304,10 +328,10 @@ Where requests meet
      - Every pulse in flight is cancelled and ``echo_valid`` goes low at
        once, also in the middle of an echo.
    * - malformed or cut grid write
-     - The samples forwarded before the error or the link reset stay
-       written, and the rest are dropped. The grid then mixes old and new
-       samples, and the host must reload that range before the next
-       descriptor.
+     - The samples forwarded before a link reset stay written, and so do
+       those up to and including the word that shows a short or long error.
+       The rest are dropped. The grid then mixes old and new samples, and
+       the host must reload that range before the next descriptor.
    * - grid contents after a core reset
      - Undefined. The host must reload a target's grid before it enables
        the target.

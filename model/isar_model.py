@@ -570,6 +570,7 @@ class EchoModel:
             return
         time = self.timeline.process("header")
 
+        # header checks in order: kind, length, link_last
         if kind not in (KIND_DESCRIPTOR, KIND_GRID, KIND_MOTION, KIND_READ):
             self.error(ERROR_KIND, last, time)
         elif kind == KIND_DESCRIPTOR:
@@ -589,6 +590,7 @@ class EchoModel:
         time = self.timeline.process("word")
         self.remaining -= 1
         self.index = data & 0x7FF
+        # range before link_last
         if self.index + self.remaining > GRID_SAMPLES:
             self.error(ERROR_RANGE, last, time)
         elif last:
@@ -601,6 +603,7 @@ class EchoModel:
         time = self.timeline.process("word")
         self.remaining -= 1
         self.index = data & 7
+        # range before link_last
         if self.index + self.remaining > MOTION_REGISTERS:
             self.error(ERROR_RANGE, last, time)
         elif last:
@@ -616,19 +619,19 @@ class EchoModel:
         self.payload(data, last, self.write_register)
 
     def payload(self, data, last, write):
-        self.remaining -= 1
-        # The word that shows a framing fault is not applied. Words ahead of it stay written.
-        if last and self.remaining:
-            self.error(ERROR_SHORT, last, self.timeline.process("word"))
-            return
-        if not last and not self.remaining:
-            self.error(ERROR_LONG, last, self.timeline.process("word"))
-            return
+        # The intake forwards every payload word before it compares link_last with the
+        # length, so the word that ends a short packet and the last stated word of a long
+        # one are written too. Range was settled at word 1, so only one fault is possible here.
         time = self.timeline.process("cfg", self.target)
         write(data)
         self.cut[2].append(self.index)
         self.index += 1
-        if last:
+        self.remaining -= 1
+        if last and self.remaining:
+            self.error(ERROR_SHORT, last, time)
+        elif not last and not self.remaining:
+            self.error(ERROR_LONG, last, time)
+        elif last:
             self.state = "header"
             self.cut = None
             self.finish(time)
@@ -644,6 +647,7 @@ class EchoModel:
     def on_read_address(self, data, last):
         time = self.timeline.process("word")
         address = data & 0xFF
+        # range before link_last
         if address > REGISTER_TARGET_ENABLE:
             self.error(ERROR_RANGE, last, time)
         elif not last:

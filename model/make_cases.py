@@ -454,6 +454,61 @@ def run_framing(case):
     case.packet([header(KIND_GRID, case.next_tag(), 0, 1), 0])
     case.packet([header(KIND_MOTION, case.next_tag(), 0, 1), 0])
     check()
+
+    # The word that shows a short or long packet writes a sample of column 32 or a
+    # register that the next pulse uses, always with a new value, so the echo shows it.
+    def stored(start, count):
+        return case.model.targets[0].grid[start:start + count]
+
+    case.note("short grid write whose last word rewrites sample (32, 12)")
+    start = 12 * isar.GRID_X + 29
+    case.packet([header(KIND_GRID, case.next_tag(), 0, 9), start]
+                + [isar.pack_sample(s) for s in new_values(rng, stored(start, 4), 4)])
+    check()
+    case.note("long grid write whose last stated word rewrites sample (32, 22)")
+    start = 22 * isar.GRID_X + 31
+    samples = new_values(rng, stored(start, 2), 2)
+    case.stream([header(KIND_GRID, case.next_tag(), 0, 3), start]
+                + [isar.pack_sample(s) for s in samples]
+                + [header(KIND_GRID, 0x51, 0, 2), start + 1])
+    case.word(isar.pack_sample(new_values(rng, samples[1:], 1)[0]), last=True)
+    check()
+
+    case.note("short motion write whose last word moves RANGE to 140.5")
+    case.packet([header(KIND_MOTION, case.next_tag(), 0, 4), RANGE, fixed(140.5)])
+    check()
+    case.note("short motion write whose last word enables target 2, read back, then cleared")
+    case.packet([header(KIND_MOTION, case.next_tag(), 2, 3), CONTROL, 1])
+    case.read(REGISTER_TARGET_ENABLE)
+    case.motion(2, CONTROL, [0])
+    case.read(REGISTER_TARGET_ENABLE)
+    case.note("long motion write whose last stated word moves the phase")
+    registers = case.model.targets[0].registers
+    phase = (registers[PHASE] & 0xFFFF_0000) | ((registers[PHASE] + 0x5000) & 0xFFFF)
+    case.stream([header(KIND_MOTION, case.next_tag(), 0, 3), RANGE_RATE, registers[RANGE_RATE], phase,
+                 header(KIND_MOTION, 0x52, 0, 2), RANGE])
+    case.word(fixed(60.0), last=True)
+    check()
+
+    case.note("two faults at one word: range at word 1 against link_last, then length at the header")
+    case.packet([header(KIND_GRID, case.next_tag(), 0, 34), 31 * isar.GRID_X + 32])
+    case.packet([header(KIND_MOTION, case.next_tag(), 0, 4), RANGE_RATE])
+    case.stream([header(KIND_READ, case.next_tag(), 0, 1), 0x05])
+    case.word(header(KIND_READ, 0x53, 0, 1), last=True)
+    case.read(REGISTER_ERROR_COUNT)
+    case.packet([header(KIND_READ, case.next_tag(), 0, 2)])
+    case.packet([header(KIND_GRID, case.next_tag(), 0, 1)])
+    case.packet([header(KIND_DESCRIPTOR, case.next_tag(), 0, 1)])
+    case.stream([header(KIND_READ, case.next_tag(), 0, 0)])
+    case.word(REGISTER_ID, last=True)
+    check()
+    case.note("grid write one sample past the end and long, refused at word 1")
+    start = 31 * isar.GRID_X + 32
+    case.stream([header(KIND_GRID, case.next_tag(), 0, 34), start]
+                + [isar.pack_sample(s) for s in new_values(rng, stored(start, 32) + [(0, 0)], 33)])
+    case.word(header(KIND_DESCRIPTOR, 0x54), last=True)
+    check()
+
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_STATUS, idle=100)

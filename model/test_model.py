@@ -223,6 +223,7 @@ def check_packets(model_class):
     model.word(header(KIND_DESCRIPTOR, 0x24), True)
     model.word(header(KIND_MOTION, 0x25, 1, 3), False)
     model.word(isar.CONTROL, False)
+    # short, and the word that shows it still enables target 1
     model.word(1, True)
     model.word(header(KIND_READ, 0x26, 0, 1), False)
     model.word(isar.REGISTER_TARGET_ENABLE, True)
@@ -231,7 +232,7 @@ def check_packets(model_class):
     assert model.replies == [(0, 0x8210_0000), (1, 0x15A2_0020),
                              (0, 0xE220_0001), (1, 0x6220_0002),
                              (0, 0xE250_0002), (1, 0x3254_0003),
-                             (0, 0x8260_0000), (1, 0),
+                             (0, 0x8260_0000), (1, 2),
                              (0, 0x8270_0000), (1, 2)]
     assert model.echoes == []
 
