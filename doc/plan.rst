@@ -26,15 +26,17 @@ The chip is built on IHP SG13G2 in two levels.
      - ``isar_target``
      - ``u_target0`` to ``u_target3``, hardened once
      - 4 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 17,000
+     - 16,400
    * - top
      - ``isar_echo``
      - one
      - 1 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 3 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 16,000 own
+     - 24,700 own
 
-That makes about 84,000 cells and 20 SRAMs. The withdrawn single-port
-512x64 macro is used nowhere (see memory_map.rst).
+That makes about 90,000 cells and 20 SRAMs. The planned sizes are those of
+the first synthesis at N = 32, 16,382 cells for the partition and 24,670
+for the top's own logic (see Sizes from the first synthesis). The withdrawn
+single-port 512x64 macro is used nowhere (see memory_map.rst).
 
 Each partition is one target. It holds the motion registers, an iterative
 CORDIC shared by three runs a pulse, the line coordinate stepper, two
@@ -545,9 +547,9 @@ south edge. Signals go up to TopMetal1.
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan estimated 17,000 cells for the partition and 16,000 for the top's
-own logic, about 84,000 in all. The first synthesis at the slow corner gave
-the counts below (runs/first_synthesis.rst), with buffers included.
+The first estimate was 17,000 cells for the partition and 16,000 for the
+top's own logic, about 84,000 in all. The first synthesis at the slow corner
+gave the counts below (runs/first_synthesis.rst), with buffers included.
 
 =====================  ===============  ===============
 level                  N = 64           N = 32
@@ -557,11 +559,11 @@ level                  N = 64           N = 32
 all, with 4 partitions 95,676           90,198
 =====================  ===============  ===============
 
-N = 32 lies nearer the plan, so ``LINE_POINTS`` is 32 and the design is
-about 90,000 cells with 20 SRAMs. The top's own logic is about 8,700 cells
-over its estimate, mostly the IFFT's two complex multipliers and its
-flip-flop delays (1,400 flip-flops) and the four line receivers (1,244
-flip-flops). The planned total is corrected to 90,000 cells.
+N = 32 lies nearer the estimate, so ``LINE_POINTS`` is 32, and the N = 32
+counts are the planned sizes in the level table above. The top's own logic
+is about 8,700 cells over its first estimate, mostly the IFFT's two complex
+multipliers and its flip-flop delays (1,400 flip-flops) and the four line
+receivers (1,244 flip-flops).
 
 The partition's area at N = 32 is 2,743 flip-flops (134,400 um2 before the
 scan swap, about 174,000 um2 as scan flip-flops at 63.5 um2) and 13,100

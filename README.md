@@ -38,7 +38,7 @@ same recorded figures in every digit.
 | withdrawn 512x64 | in no netlist, DEF or GDS | none found | scripts/check_no_512x64.sh |
 | DRC, LVS, antennas | clean, no waiver | 0 violations at both levels (kit's main rules) | sign-off drc, lvs, antenna |
 | power | - | partition 11.3 mW, top 68.3 mW with the four partitions, at the workload | sign-off power |
-| cells | about 84,000 planned | 86,652 over both levels after layout, 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
+| cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,652 over both levels after layout, 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
 
 ## Status
 
