@@ -1,101 +1,290 @@
 ISAR echo generator integration notes
 =====================================
 
+.. |run| replace:: release run of 671f8dd
+
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
 at its west edge and takes replies from a second link there. For every pulse
 the block sends a 512-sample echo toward the DAC interface from its east
 edge. Four placements of the hardened partition ``isar_target`` hold one
 target each, and the top's own logic runs along a strip below them. The
-block contains 20 SRAMs of the kit and about 90,000 cells at a line length
-of 32 points, and it has one supply and two asynchronous clocks. The
-function, clocks and floorplan are specified in plan.rst, and the ports,
-packets and registers in interface.rst.
+block contains 20 SRAMs of the kit, has one supply and two asynchronous
+clocks, and runs at a line length of 32 points. The function, clocks and
+floorplan are specified in plan.rst, and the ports, packets and registers in
+interface.rst.
+
+Every measured figure in these notes comes from the |run|, ``make
+signoff`` on a clean clone of that commit, which rebuilt both levels to GDS,
+ran the top's hold ECO and gave SIGNOFF PASS at both levels
+(runs/signoff_isar_echo.rst, runs/signoff_isar_target.rst). Its figures are
+the same in every digit as those of the first release run, of 22b93b5.
+Each table names the run that its figures come from.
 
 Hand-off views
 --------------
 
-Make builds the views at run time under ``build/``, and they are never
-committed. The committed constraints (``constraints/LEVEL_func.sdc`` and
-``constraints/LEVEL_shift.sdc``) are the sources of the SDC views.
+``make views`` collects the views of both levels under
+``build/views/LEVEL/``, for ``isar_echo`` and ``isar_target``. The chip
+reads the top's views. The partition's serve a chip flow that descends into
+the top (flat timing, flat LVS), because the top's netlist instantiates
+``isar_target`` four times and the top's GDS takes in the partition's. A
+view that cannot be built fails the target, and views are never committed.
 
-===============================  =========  ==========================  ==============================
-view                             level      make target                 files under ``build/``
-===============================  =========  ==========================  ==============================
-synthesized netlist              both       ``synth``                   ``synth/LEVEL/synth.v``
-GDS, DEF, netlist, SPEF, SDC     partition  ``final-isar_target``       ``isar_target/final.*``
-LEF, Liberty and SDC per corner  partition  ``abstract-isar_target``    ``isar_target/abstract/``
-GDS, DEF, netlist, SPEF, SDC     top        ``final-isar_echo``         ``isar_echo/final.*``
-LEF, Liberty and SDC per corner  top        ``abstract-isar_echo``      ``isar_echo/abstract/``
-all of the above, collected      both       ``views``                   ``views/LEVEL/``
-===============================  =========  ==========================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-``make layout-final`` runs both final targets. A top target builds the
-partition through routing first, because the top's layout reads the
-partition's abstract, written from the routed partition, and the top's GDS
-takes in the partition's GDS and the SRAM layouts. The top's final views
-come from the database after its hold ECO (``make eco-top``), which
-``make signoff`` runs before the sign-off. Each Liberty view is written at
-the slow (1.08 V, 125 C), typical (1.20 V, 25 C) or fast (1.32 V, -40 C for
-the cells) corner in a session of its own, with propagated clocks and the
-routed parasitics, from the functional SDC without its ``set_driving_cell``
-lines. The timing model leaves out exceptions given with ``-through`` or
-``-to``, which in the top are the ``set_max_delay`` limits of the clock
-crossings, so the top's model is tighter than the block on those arcs. The SDC
-files take the clock reference of their port budgets from a procedure of
-the sign-off command (``/opt/signoff/sdc.tcl``), so they are read where that
-command is installed. ``make check-512x64`` searches every netlist, DEF and
-GDS that the flow writes for the withdrawn 512x64 SRAM.
+   * - file
+     - contents and what it is made from
+   * - ``LEVEL.odb``
+     - final database of the level: the partition after routing and filler
+       cells, the top after its hold ECO (``make eco-top``, 5 hold buffers
+       in the |run|)
+   * - ``LEVEL.gds``
+     - layout, the flow's merge of the final database with the kit's cell
+       and SRAM layouts, and at the top also with ``isar_target.gds``
+   * - ``LEVEL.lef``
+     - abstract of the final database: signal pins with their antenna data,
+       supply pins, and an obstruction over the whole die on every layer
+       that the level uses
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C for the cells and -55 C for the SRAMs), each written
+       in a layout session with only that corner loaded, from the final
+       database with propagated clocks, the flow's extracted wires and the
+       functional SDC without its ``set_driving_cell`` lines
+   * - ``LEVEL.v``
+     - final netlist, written from the final database
+   * - ``LEVEL_power.v``
+     - the same netlist with supply pins, for the kit's LVS
+   * - ``LEVEL.spef``
+     - parasitics of the final database, extracted by the flow's final
+       report with the kit's one OpenRCX rule set (nominal)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints (``constraints/LEVEL_MODE.sdc``) as written
+       from the final database to stand alone, with the clock reference of
+       the port budgets resolved there into the clock pin of the register
+       nearest the mean arrival, and with propagated clocks
+
+The database is in the format of the project's router (tools/README.rst),
+so a chip flow on other tools takes the layout from the GDS and the LEF.
+The committed constraints take the clock reference of their port budgets
+from a procedure of the sign-off command (``/opt/signoff/sdc.tcl``), so
+they are read only where that command is installed. The SDC views need it
+no more, and their reference pins name registers of the final netlist. The
+Liberty views of all three corners use the flow's one extraction, with the
+kit's nominal rules. The timing figures in these notes come from the
+sign-off command's own extraction, which scales the nominal capacitance by
+1.12 for slow and 0.88 for fast (its corners note), and not from the SPEF
+view. The kit's OpenRCX rules hold one corner, so there is one SPEF view. We
+tried the max, nominal and min rule files that the kit keeps for another
+flow (libs.tech/librelane/openrcx) on the top's final database of the |run|:
+over the top's 30,588 nets the nominal file gave 617 pF and the max file
+688 pF, against 257 pF from the OpenRCX rule set and 247 pF from the
+sign-off command's extraction, so those files are not used for views.
+
+``make check-512x64`` searches every netlist, DEF and GDS that the flow
+writes for the withdrawn 512x64 SRAM.
 
 Outline and pins
 ----------------
 
-The top's die is 4,840.80 by 2,419.20 um (2:1), with its core from
+The top's die is (0, 0) to (4,840.80, 2,419.20) um, 2:1, with its core from
 (9.60, 7.56) to (4,831.20, 2,411.64) um. Its width is four partition dies of
-1,175.52 by 1,171.80 um, three channels of 39.84 um and two margins of
-9.6 um (plan.rst, RTL freeze and outlines). The partitions stand R0 in one
-row along the north edge of the core, and the top's logic and its four SRAMs
-fill the strip of 1,232.28 um below them. Signals inside the block use Metal2 to
-TopMetal1, and TopMetal2 carries the supply straps across the whole die.
+1,175.52 by 1,171.80 um, three channels of 39.84 um and two margins of 9.6
+um (plan.rst, RTL freeze and outlines).
 
-The pins sit in groups on the west, east and south edges, six routing
-tracks apart (Metal3 at 2.52 um on west and east, Metal4 at 2.88 um on
-south). Each group is centred at the distance below, measured along its
-edge from the south-west corner of the die.
+The pins are on the west, east and south edges, none on the north. West and
+east pins are Metal3 shapes 1.0 um deep and 0.3 um wide at a pitch of 2.52
+um, south pins Metal4 shapes 0.3 um wide and 1.0 um deep at a pitch of 2.88
+um, six routing tracks in both cases, and the pins stand in groups. Each centre lies 0.5 um inside its
+edge (x = 0.5 um on the west, x = 4,840.30 um on the east, y = 0.5 um on the
+south). The table gives the other coordinate of the first and last pin of
+each group, measured along the edge from the die's south-west corner,
+from the top's LEF and final DEF of the |run|, which agree. Within a group
+the pins follow in the order listed, bus bits in ascending order.
 
-=====  ======================================================================  ========
-edge   ports                                                                   centre
-=====  ======================================================================  ========
-west   ``link_valid``, ``link_last``, ``link_data``, ``link_ready``            820 um
-west   ``reply_valid``, ``reply_last``, ``reply_data``, ``reply_ready``        520 um
-east   ``echo_valid``, ``echo_start``, ``echo_mark``, ``echo_data``            1,150 um
-south  ``link_rst_n``, ``link_clk``                                            300 um
-south  ``scan_in`` and ``scan_out`` bits 0 to 5 (below partition 0)            900 um
-south  ``scan_in`` and ``scan_out`` bits 6 to 11 (below partition 1)           1,900 um
-south  ``core_rst_n``, ``core_clk``, ``test_mode``, ``scan_en``                2,550 um
-south  ``scan_in`` and ``scan_out`` bits 24 to 31 (the top's own chains)       2,850 um
-south  ``scan_in`` and ``scan_out`` bits 12 to 17 (below partition 2)          3,300 um
-south  ``scan_in`` and ``scan_out`` bits 18 to 23 (below partition 3)          3,900 um
-=====  ======================================================================  ========
+=====  ==========================================  ===  =======  =========  =========
+edge   ports                                       dir  layer    first um   last um
+=====  ==========================================  ===  =======  =========  =========
+west   ``reply_valid``, ``reply_last``             out  Metal3   477.12     479.64
+west   ``reply_data[0]`` to ``[31]``               out  Metal3   482.16     560.28
+west   ``reply_ready``                             in   Metal3   562.80     562.80
+west   ``link_valid``, ``link_last``               in   Metal3   777.00     779.52
+west   ``link_data[0]`` to ``[31]``                in   Metal3   782.04     860.16
+west   ``link_ready``                              out  Metal3   862.68     862.68
+east   ``echo_valid``, ``echo_start``,             out  Metal3   1,107.12   1,112.16
+       ``echo_mark``
+east   ``echo_data[0]`` to ``[31]``                out  Metal3   1,114.68   1,192.80
+south  ``link_rst_n``, ``link_clk``                in   Metal4   298.56     301.44
+south  ``scan_in[0]`` to ``[5]``                   in   Metal4   884.16     898.56
+south  ``scan_out[0]`` to ``[5]``                  out  Metal4   901.44     915.84
+south  ``scan_in[6]`` to ``[11]``                  in   Metal4   1,884.00   1,898.40
+south  ``scan_out[6]`` to ``[11]``                 out  Metal4   1,901.28   1,915.68
+south  ``core_rst_n``, ``core_clk``,               in   Metal4   2,545.92   2,554.56
+       ``test_mode``, ``scan_en``
+south  ``scan_in[24]`` to ``[31]``                 in   Metal4   2,828.64   2,848.80
+south  ``scan_out[24]`` to ``[31]``                out  Metal4   2,851.68   2,871.84
+south  ``scan_in[12]`` to ``[17]``                 in   Metal4   3,284.16   3,298.56
+south  ``scan_out[12]`` to ``[17]``                out  Metal4   3,301.44   3,315.84
+south  ``scan_in[18]`` to ``[23]``                 in   Metal4   3,884.16   3,898.56
+south  ``scan_out[18]`` to ``[23]``                out  Metal4   3,901.44   3,915.84
+=====  ==========================================  ===  =======  =========  =========
+
+Floorplan inside the block
+--------------------------
+
+The partitions stand R0 in one row along the north edge of the core, and
+the top's logic and its four SRAMs fill the strip of 1,232.28 um below
+them. The placements are those of the top's final DEF in the |run|.
+
+=======================================================================  ====================  ===========
+instance                                                                 origin (um)           orientation
+=======================================================================  ====================  ===========
+``u_target0``                                                            (9.60, 1,239.84)      R0
+``u_target1``                                                            (1,224.96, 1,239.84)  R0
+``u_target2``                                                            (2,440.32, 1,239.84)  R0
+``u_target3``                                                            (3,655.68, 1,239.84)  R0
+``u_datapath.u_window_manager.g_window[0].u_window.u_macro``             (4,105.44, 26.46)     MX
+``u_datapath.u_window_manager.g_window[1].u_window.u_macro``             (4,105.44, 306.18)    R0
+``u_datapath.u_window_manager.g_window[2].u_window.u_macro``             (4,105.44, 544.32)    MX
+``u_datapath.u_ifft.g_pair[0].u_first.g_ram_delay.u_delay_ram.u_macro``  (4,088.16, 824.04)    R0
+=======================================================================  ====================  ===========
+
+The row's north edge is the core's (2,411.64 um), and the channels between
+partitions are 39.84 um. The block keeps these placement blockages of its
+own:
+
+- one hard blockage from 10 um below the partitions' south edge to the
+  core's north edge, (9.60, 1,229.84) to (4,831.20, 2,411.64) um, so that
+  no top cell stands in the channels or beside the partitions,
+- a hard keep-out of 10 um round each of the top's SRAMs,
+- in each partition, a 10 um keep-out round each of its four SRAMs
+  (memory_map.rst gives their places).
+
+Blockages over the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's LEF obstructs the whole die on Metal1, Metal2, Metal3, Metal4,
+Metal5, TopMetal1 and TopMetal2. The chip places nothing inside the die and
+routes nothing over it on any layer. Signals connect at the edge pins, and
+the supplies at the ends of the TopMetal2 straps on the west and east
+edges.
+
+Inside, the top routes signals on Metal2 to TopMetal1 and the partitions
+on Metal2 to Metal5 (the sign-off's routing check and wire lengths of the
+|run|: no signal wire on Metal1 and none above each level's top layer). TopMetal2 carries only the top's supply straps, which cover the
+whole die. The power grid also uses TopMetal1 straps, the Metal5 macro
+grids over every SRAM and the Metal1 rails.
 
 Supplies and power
 ------------------
 
 The block has one supply, ``VDD`` and ``VSS``, and the SRAMs' array supply
-(``VDDARRAY!``) is joined to ``VDD`` inside it.
+(``VDDARRAY!``) is joined to ``VDD`` inside it. The straps below are set by
+flow/isar_echo/pdn.tcl and flow/isar_target/pdn.tcl, and the positions come
+from the top's LEF of the |run|.
 
-- The top's supply pins are its TopMetal2 straps, 10 um wide at a pitch of
-  40 um. They run east and west across the whole die and end at the west
-  and east edges, where the chip must feed them at both ends.
-- Each partition's supply pins are its TopMetal1 straps, 4 um wide at a
-  pitch of 75.6 um and running north and south. The top joins them from its
-  TopMetal2 straps, and the partition is fed at these pins only.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 8 12 38
+
+   * - straps
+     - layer
+     - width
+     - pitch
+     - direction
+     - where
+   * - top, ``VDD`` and ``VSS`` pins
+     - TopMetal2
+     - 10 um
+     - 40 um
+     - east-west
+     - 60 of each net over the whole die, alternating 20 um apart, ``VSS``
+       first at y = 12.56 to 22.56 um and ``VDD`` last at 2,392.56 to
+       2,402.56 um
+   * - top, over the strip
+     - TopMetal1
+     - 4 um
+     - 75.6 um
+     - north-south
+     - feed the strip's rails and stop at the partitions
+   * - SRAM grids, both levels
+     - Metal5
+     - 2 um
+     - 20 um
+     - east-west
+     - over each SRAM, crossing its upright Metal4 supply pins
+   * - partition pins
+     - TopMetal1
+     - 4 um
+     - 75.6 um
+     - north-south
+     - 16 of each net in each partition, among them a ``VDD`` strap at the
+       west edge and a ``VSS`` strap at the east edge, joined by the top
+
+Each TopMetal2 strap is a pin along its whole length and ends at x = 0 and
+x = 4,840.80 um, where the chip must feed it at both ends. The top joins
+the partitions' TopMetal1 pins from its TopMetal2 straps, and a partition is
+fed at those pins only.
 
 The static IR drop is budgeted at 3% a rail, 1.5% in the partition from its
 pins and 1.5% in the top from the strap ends, because the drops of the two
-levels add. The drop in the chip's grid up to the strap ends is therefore
-outside the top's share. The figures of the last sign-off runs are in
-README.md.
+levels add. The drop in the chip's grid up to the strap ends is outside the
+block's 3%. The sign-off's static analysis, at the workload's power,
+measured:
+
+===============  ======  ===================  ===================  ==========
+level            share   VDD drop             VSS drop             run
+===============  ======  ===================  ===================  ==========
+``isar_target``  1.5%    0.098% (1.17 mV)     0.114% (1.37 mV)     |run|
+``isar_echo``    1.5%    0.040% (0.478 mV)    0.060% (0.717 mV)    |run|
+sum              3%      0.138%               0.174%
+===============  ======  ===================  ===================  ==========
+
+The analysis holds every pin shape at the ideal supply. At the top this
+includes the full length of each TopMetal2 strap, so the measured drop
+leaves out the drop along the straps from their fed ends. A hand estimate,
+not a run, puts that at about 0.07% for a strap of 7.0 ohm (0.0145 ohm per
+square over 4,840.8 by 10 um) carrying an even share of the block's current
+(56.9 mA over 60 straps) fed at both ends. The partition's run likewise
+holds its TopMetal1 pins ideal along their length, where in the top they
+are fed from a TopMetal2 strap every 40 um.
+
+The supply current at the workload comes from the sign-off power figure of
+each level (the testbench's workload run, four moving targets at one pulse
+per 512 cycles for 253 us). It is an estimate, because it rests on the
+typical corner's models only and on activity from a run without cell
+delays, which leaves out glitch power. The top counts each partition with
+the figure of the partition's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 20 15
+
+   * - level
+     - power
+     - current at 1.2 V
+     - run
+   * - ``isar_target``, one placement
+     - 11.31 mW
+     - 9.43 mA
+     - |run|
+   * - ``isar_echo`` own logic and SRAMs, the whole block less four
+       partitions
+     - 23.02 mW
+     - 19.19 mA
+     - |run|
+   * - ``isar_echo`` whole block, as the chip sees it
+     - 68.28 mW
+     - 56.90 mA
+     - |run|
+
+Of the block's 68.28 mW, 7.05 mW is the top's clock network and 46.91 mW
+the macros with the four partitions. Leakage is under 0.01 mW at both
+levels. Power at the slow and fast corners and the peak current were not
+computed.
 
 Clocks and resets
 -----------------
@@ -110,27 +299,76 @@ scan_clk  both clock ports        40.0 ns              shift  every register
 
 The functional clocks are asynchronous, and every path between them runs
 through the link FIFO or the reply FIFO. The partitions' clock pins are
-sinks of the top's clock tree, which is built to the insertion delay that the
-partition's Liberty views give. The clock latency of the block's own views
-is printed in the log of each view's session
+sinks of the top's clock tree with the insertion delay that the partition's
+Liberty views give.
+
+The insertion delays below are the sign-off timing runs' arrivals at every
+register clock pin, from the block's clock pin, without derate and with the
+sign-off's extracted wires of each corner (the ``sink`` rows of
+``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``). Their means are the
+report's ``clock_arrival`` figures, and the skew is the latest arrival less
+the earliest. The top's rows cover its own registers (3,832 on
+``core_clk``, 635 on ``link_clk``). The partition's row is from its own
+clock pin to its 2,743 registers. The flow's clock tree reports
+(``build/LEVEL/clock_tree.rpt``) come from before timing repair and are not
+used here.
+
+==================  ======  =====  =====  =====  =====  ======
+clock               corner  min    mean   max    skew   run
+==================  ======  =====  =====  =====  =====  ======
+top ``core_clk``    slow    2.953  2.999  3.114  0.161  |run|
+top ``core_clk``    typ     1.858  1.894  1.963  0.105  |run|
+top ``core_clk``    fast    1.258  1.289  1.335  0.077  |run|
+top ``link_clk``    slow    3.058  3.068  3.081  0.023  |run|
+top ``link_clk``    typ     1.906  1.914  1.923  0.016  |run|
+top ``link_clk``    fast    1.289  1.296  1.302  0.014  |run|
+top ``scan_clk``    slow    2.953  3.008  3.114  0.161  |run|
+top ``scan_clk``    typ     1.858  1.897  1.963  0.105  |run|
+top ``scan_clk``    fast    1.258  1.290  1.335  0.077  |run|
+partition           slow    1.277  1.342  1.457  0.180  |run|
+partition           typ     0.785  0.834  0.923  0.139  |run|
+partition           fast    0.507  0.546  0.619  0.112  |run|
+==================  ======  =====  =====  =====  =====  ======
+
+All figures are in ns. The top's sign-off times the partitions through their
+Liberty views and reports no arrival at a partition's registers. Flat timing
+across both levels (``make flat-timing`` in the |run|) met every path
+across the partition boundary, with +0.888 ns setup at slow and +0.173 ns
+hold at fast in functional mode. The Liberty views give the chip the
+insertion delay as clock tree path arcs, and each session's log prints the
+latency that the view was written with
 (``build/isar_echo/logs/.../abstract_CORNER.log``).
 
 The chip must provide the resets as follows:
 
 - ``core_rst_n`` and ``link_rst_n`` are active low and can be asserted and
-  released asynchronously. Release passes a two-flop synchronizer in its own
-  domain, so that clock must run for it to take effect. plan.rst gives no
-  minimum assertion width. Either can be asserted alone at any time
+  released asynchronously. Each release passes a two-flop synchronizer
+  (``isar_reset_sync``) in the domain that it resets, so that clock must
+  run for two edges before the domain leaves reset. The four synchronizers
+  and what they reset are listed in plan.rst (Reset synchronizers), and
+  plan.rst gives no minimum assertion width.
+- ``core_rst_n`` resets the core logic and, unregistered from
+  ``u_core_reset_sync``, all four partitions. ``link_rst_n`` resets the
+  reply serializer and the framing flag. The FIFO sides take both pins, so
+  either reset empties both FIFOs. Either can be asserted alone at any time
   (plan.rst, Link reset alone and Core reset alone).
 - Both must be asserted at power-up, because the reply serializer and the
   link framing flag are cleared only by ``link_rst_n`` and the core only by
   ``core_rst_n``.
-- The releases need no ordering. Each FIFO side is held in reset by either
-  pin, and ``link_ready`` stays low until both sides are out of reset.
+- The releases need no ordering. ``link_ready`` stays low until both FIFO
+  sides are out of reset, and after a core reset for the synchronizer delay
+  in the link domain too.
 - After ``core_rst_n`` is released, the block zeroes its three echo windows
-  over 512 core cycles and takes no descriptor meanwhile.
+  over 512 core cycles and takes no descriptor meanwhile
+  (``STATUS.ready`` = 0).
 - In functional mode the reset pins have no budget against either clock.
   Inside the block each pin reaches its synchronizers within 8.0 ns.
+
+Test mode. ``test_mode`` and ``scan_en`` are static 0 in functional
+operation. With ``test_mode`` at 1 every synchronizer passes its raw pin, so
+the test controller drives the resets directly, and ``scan_en`` at 1 makes
+every scan flop take its chain input and opens every clock gate. Shift is
+described under Scan.
 
 Port timing budgets
 -------------------
@@ -140,20 +378,120 @@ arrival of the clock at the block's port registers. An input delay is the
 time after that edge at which the chip's data reaches the pin, and an output
 delay is the time that the chip's path needs from the pin to the next edge.
 Minimum delays are 0 for every port. Every input is assumed to be driven by
-an ``sg13g2_buf_4`` and every output to carry 10 fF, in both modes. The
-chip's clock to these ports must allow for the block's insertion delay,
-which the block's Liberty views contain.
+an ``sg13g2_buf_4`` and every output to carry 10 fF, in both modes.
 
-==================================================================  ========  =====  =============
-ports                                                               clock     mode   chip budget
-==================================================================  ========  =====  =============
-``link_valid``, ``link_last``, ``link_data``, ``reply_ready``       link_clk  func   input 6.4 ns
-``link_ready``, ``reply_valid``, ``reply_last``, ``reply_data``     link_clk  func   output 8.0 ns
-``echo_valid``, ``echo_start``, ``echo_mark``, ``echo_data``        core_clk  func   output 3.8 ns
-``scan_in`` and ``scan_out`` bits 0 to 30                           core_clk  func   2.0 ns
-``scan_in`` and ``scan_out`` bit 31                                 link_clk  func   2.0 ns
-all data, scan and reset ports                                      scan_clk  shift  16.0 ns
-==================================================================  ========  =====  =============
+The chip therefore owes the block the following:
+
+- data at every input within the input delay after the clock edge at the
+  port registers, and held until that edge has passed,
+- a path from every output to its capture flop that needs no more than the
+  output delay and no hold time beyond the edge,
+- clock timing that allows for the insertion delay from the block's clock
+  pins to its port registers, which the Liberty views contain. The port
+  registers share the mean arrival of the table above within 0.045 ns on
+  ``core_clk`` and 0.013 ns on ``link_clk`` at slow (port skew, sign-off
+  clocks check).
+
+The table gives each interface's budget and the worst slack of the
+sign-off's functional timing on its ports, setup at slow and hold at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 14 12 12 10
+
+   * - ports
+     - clock
+     - mode
+     - chip budget
+     - setup slack
+     - hold slack
+     - run
+   * - ``link_valid``, ``link_last``, ``link_data``, ``reply_ready``
+     - link_clk
+     - func
+     - input 6.4 ns
+     - +5.394 ns
+     - +0.106 ns
+     - |run|
+   * - ``link_ready``, ``reply_valid``, ``reply_last``, ``reply_data``
+     - link_clk
+     - func
+     - output 8.0 ns
+     - +6.051 ns
+     - +0.252 ns
+     - |run|
+   * - ``echo_valid``, ``echo_start``, ``echo_mark``, ``echo_data``
+     - core_clk
+     - func
+     - output 3.8 ns
+     - +3.145 ns
+     - +0.193 ns
+     - |run|
+   * - ``scan_in`` bits 0 to 30
+     - core_clk
+     - func
+     - input 2.0 ns
+     - +4.192 ns
+     - +0.067 ns
+     - |run|
+   * - ``scan_out`` bits 0 to 30
+     - core_clk
+     - func
+     - output 2.0 ns
+     - +3.779 ns
+     - +0.345 ns
+     - |run|
+   * - ``scan_in[31]``
+     - link_clk
+     - func
+     - input 2.0 ns
+     - +12.300 ns
+     - +0.149 ns
+     - |run|
+   * - ``scan_out[31]``
+     - link_clk
+     - func
+     - output 2.0 ns
+     - +12.071 ns
+     - +0.462 ns
+     - |run|
+   * - ``core_rst_n``, ``link_rst_n`` (recovery at the synchronizers)
+     - none
+     - func
+     - 8.0 ns inside the block
+     - +4.836 ns
+     - not timed
+     - |run|
+   * - all data, scan and reset ports
+     - scan_clk
+     - shift
+     - 16.0 ns
+     - see Scan
+     -
+     -
+
+The ``scan_in`` hold slack of +0.067 ns is also the block's worst
+functional hold. The slacks come from the ``slack`` rows of the sign-off
+timing runs' ``sta.tsv`` files.
+
+The Liberty views differ from the block in three ways.
+
+- The view writer leaves out every exception given with ``-through`` or
+  ``-to`` and warns that the model may then be too tight, as the three
+  sessions of the top's views print in the |run|. In the top these are the
+  ``set_max_delay`` bounds and hold false paths of the two clock crossings,
+  so the views are tighter than the block where those exceptions apply. The
+  crossings themselves lie between internal registers, have no arcs in the
+  views and are signed off with the block only. The partition's constraints
+  have no such exception.
+- The reset pins, which the block bounds by 8.0 ns from the pin with no
+  relation to a clock, appear in the top's views as setup arcs against both
+  ``core_clk`` and ``link_clk`` and without hold arcs. A chip timer that
+  reads the views times them as synchronous inputs of both clocks, which
+  the block does not require.
+- The arcs of all three corners rest on the flow's nominal extraction (see
+  Hand-off views), where the sign-off timed slow with 1.12 and fast with
+  0.88 times the nominal capacitance.
 
 Host programming sequence
 -------------------------
@@ -227,38 +565,100 @@ x < 16 and x > 48 of a grid are never read (plan.rst, Stepper and
 footprint). The host keeps each spectrum's support within these central 33
 columns.
 
-Scan and test
--------------
+Scan
+----
 
-The block has full scan in 32 chains, each on its own ``scan_in`` and
-``scan_out`` bit.
+The block has full scan in 32 chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and no chain inverts. The pin table above gives the pins,
+with each partition's chains below that partition and the top's own just
+east of the clock and reset pins. The lengths are those that the scan flush traced in
+the final netlists of the |run|.
 
-========  ==================================================  =============
-bits      chains                                              clock in func
-========  ==================================================  =============
-0 to 23   6 in each partition, ``u_target0`` on bits 0 to 5,  core_clk
-          ``u_target1`` on 6 to 11 and so on
-24 to 30  7 in the top's core logic                           core_clk
-31        1 in the top's link side                            link_clk
-========  ==================================================  =============
+========  ======================================  ==========  =====================
+bits      chains                                  clock in    flops a chain
+                                                  func
+========  ======================================  ==========  =====================
+0 to 5    6 in ``u_target0``                      core_clk    457, bit 5 458
+6 to 11   6 in ``u_target1``                      core_clk    457, bit 11 458
+12 to 17  6 in ``u_target2``                      core_clk    457, bit 17 458
+18 to 23  6 in ``u_target3``                      core_clk    457, bit 23 458
+24 to 30  7 in the top's core logic               core_clk    547 (24 to 27),
+                                                              548 (28 to 30)
+31        1 in the top's link side                link_clk    635
+========  ======================================  ==========  =====================
 
-A chain holds at most 800 flops (about 570 in a partition chain by the
-plan's estimate), never mixes clock domains and never ends on a
-synchronizer's first stage. The partitions' chains run straight to the
-top's scan pins. The chip's test controller holds ``scan_en`` and
-``test_mode``:
+All 15,439 scan flops of the block lie on these chains (2,743 in each
+partition), and no plain flop is left. A chain holds at most 800 flops,
+never mixes clock domains and never ends on a synchronizer's first stage.
+The scan flush checks the first two rules on the final netlists and the
+floorplan check the third on the placed layouts. The flow stitches each
+chain by placement, so the order of flops within it is the final netlist's
+and is traced from ``scan_in[i]`` through the scan data pins.
 
-- In functional operation both are 0.
-- In shift mode both are 1, and one 40 ns scan clock drives ``core_clk``
-  and ``link_clk`` together. ``scan_en`` also opens every clock gate.
-- With ``test_mode`` at 1 the reset pins reach the registers directly, and
-  the controller drives them as scan clock inputs within 16.0 ns.
-- Only shift is constrained as a test mode. A capture cycle has no mode of
-  its own in the constraints.
+In shift mode ``test_mode`` and ``scan_en`` are 1, and one 40 ns scan clock
+(25 MHz) drives ``core_clk`` and ``link_clk`` together. Every data, scan
+and reset port has a budget of 16.0 ns on it. The sign-off's shift timing
+in the |run| has +14.989 ns setup at slow and +0.056 ns hold at fast. Only
+shift is constrained as a test mode, and a capture cycle has no mode of its
+own in the constraints.
 
-Status
-------
+``make scan-flush`` runs scripts/scan_flush.py on each level's final
+netlist. It traces every chain, fails on a chain that is too long, mixes
+clocks, takes its scan enable from anywhere but ``scan_en`` or leaves a scan
+flop off every chain, and then simulates the netlist with the kit's cell
+functions at the 40 ns scan clock, ``test_mode`` at 1 and the resets high.
+It shifts a pattern with a flipped bit of its own through every chain,
+runs one cycle with ``scan_en`` at 0, shifts again and checks every bit at
+every ``scan_out``. In the |run| it passed on all 6 chains of the partition
+and all 32 of the top. It checks that the chains shift before and after a
+capture cycle, not the values that the capture cycle takes.
 
-README.md (Status) says what is signed off and what is open, and names the
-run and commit of every figure. Items not yet met stand in signoff/pending
-with their reasons.
+Memory map
+----------
+
+memory_map.rst gives the rebanked grid and the top's memories macro by
+macro: for every grid sample of every target its macro instance, word and
+bit lanes, and back from a word to its sample, and for every echo window
+word its window, pulse and the cycles at which it is written, read and
+cleared, with each macro's placement. The macros have no test access of
+their own (BIST tied off, no host read of a grid or window), so they are
+tested through the function.
+
+Open and not run
+----------------
+
+README.md (Status) says what is signed off. The items below are open or
+were not run, and none is judged by the sign-off.
+
+- The kit's extra DRC rules, which the sign-off leaves out for designs of
+  over 10,000 cells, and its density rules were not run in the |run|.
+- **Extra DRC rules, separate run (to be completed): the result of
+  ``signoff run signoff/LEVEL_extra.toml --only drc`` for each level is
+  entered here.**
+- The GDS holds no metal fill, because the flow's fill step passes the
+  routed database through unchanged, so the chip's fill and density check
+  must cover the block's area.
+- No release run has yet written the whole view set above. The |run|
+  wrote the LEF and the three Liberty views, and the GDS, the netlist, the
+  flow's one SPEF and the flow's SDC as ``final.gds``, ``final.v``,
+  ``final.spef`` and ``final.sdc``. It wrote no database, no netlist with
+  supply pins and no per-mode SDC.
+- At the top, DRC and LVS treat the partitions and the kit's SRAMs as black
+  boxes. Each partition passed both in its own run, and the SRAM layouts
+  are the kit's and were not checked inside.
+- The top's sign-off times the partitions through their Liberty views.
+  Flat timing across both levels is the project's own check, and it passed
+  in the |run|.
+- The power figures are estimates (typical corner, no glitch power), and
+  the static IR drop leaves out the drop along the top's TopMetal2 straps.
+  Dynamic IR drop and electromigration were not judged.
+- No test patterns were generated and no fault coverage was measured. The
+  scan flush checks shift only, and capture is not constrained.
+- The rtl check rests 218 of the top's 14,940 compare points (the IFFT
+  twiddle products) and 180 of the partition's 9,403 (the interpolator's
+  products) on 20,000 random cycles instead of a proof, as its notes say.
+- The sign-off's mutation run leaves five survivors at each level. The
+  partition testbench catches two of the partition's, and the others are
+  explained in tests/cases/README.rst.
+- The Liberty views leave out the exceptions of the clock crossings, so
+  they are tighter than the block (Port timing budgets).
