@@ -16,13 +16,15 @@ include tools/tools.mk
 include tools/flow.mk
 
 
-.PHONY: help cases model-test model bench partition-test fourstate fourstate-netlists check-512x64 \
+.PHONY: help cases model-test model bench partition-test gate-check gate-mutants fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top release views clean
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
 	@echo "make partition-test  the partition testbench on the RTL, lines drained late"
+	@echo "make gate-check    the gated-clock checker bound into three testbench runs"
+	@echo "make gate-mutants  the gated-clock check on the real RTL and on its two mutants"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model        the Murphi protocol models (outside CI)"
 	@echo "make synth        synthesis of both levels"
@@ -49,6 +51,12 @@ bench:
 
 partition-test:
 	tb/run_partition.sh
+
+gate-check:
+	tb/run_gates.sh
+
+gate-mutants:
+	tb/run_gate_mutants.sh
 
 fourstate:
 	tools/fourstate.sh
@@ -101,7 +109,7 @@ ci-signoff:
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-CI_STAGES := tools-check model-test partition-test ci-signoff ci-layout
+CI_STAGES := tools-check model-test partition-test gate-check gate-mutants ci-signoff ci-layout
 
 # Make reaches this recipe only when every stage has passed.
 ci: $(CI_STAGES)
