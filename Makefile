@@ -120,13 +120,15 @@ ci: $(CI_STAGES)
 # top reads its views, and each is judged whole.
 # Both levels run even when the first fails; the target fails if either does.
 # --record writes each run's figures to runs/signoff.csv. SIGNOFF_BARS=--release
-# applies the release bars, under which nothing may be open.
+# applies the release bars, under which nothing may be open. A release run
+# compares its figures with that record, so it writes none of its own.
 SIGNOFF_BARS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 
 signoff-levels:
 	status=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS) \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
 	        || status=1; \
 	done; \
 	exit $$status
@@ -149,7 +151,8 @@ signoff:
 
 # RELEASE
 # The sign-off target under the release bars: both levels from the checkout
-# to GDS with the top's ECO, both judged, then the own checks and the views.
+# to GDS with the top's ECO, both judged against the figures that an earlier
+# make signoff recorded, then the own checks and the views.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
 
