@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Each row below is a
 failing case that the review showed, with the fix that went into the plan
 and the run that covers it. Rows 2.1 to 2.5 come from a second review of the
-plan. Bench runs and scripts are those listed in plan.rst (Verification).
+plan, and rows 3.1 to 3.5 from a reading of the signed-off design. Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
 been run yet, or do not pass yet.
@@ -151,3 +151,42 @@ been run yet, or do not pass yet.
        rest are dropped, and the host must reload the range.
      - ``framing`` and ``link_reset``, each with a checked pulse on the
        mixed grid
+   * - 3.1
+     - The limits named no outline, so a later run could sign off a level
+       whose die had moved from the frozen outline that the chip reserves.
+     - minor
+     - The limits carry each level's frozen die area as a goal, within 1%.
+     - sign-off goals at both levels (partition 1,377,474 um2, top
+       11,710,863 um2, in the release run of 671f8dd)
+   * - 3.2
+     - Neither level had been checked against the kit's extra DRC rules,
+       which chip integration runs.
+     - serious
+     - A configuration variant of each level runs the drc check with the
+       extra rules on.
+     - runs/drc_extra_rules.rst: partition, no marker in 862 rules; top, no
+       marker in 681 of 862 rules, two groups unfinished
+   * - 3.3
+     - Two mutation survivors change clock gating, one leaving the IFFT's
+       gate open after the first line and one clocking a receive buffer
+       entry on the falling edge, and were called unobservable although
+       gating is a requirement.
+     - minor
+     - A checker bound into every clock gate, the IFFT and the accumulator
+       checks the gated clocks themselves.
+     - ``make gate-check``, ``make gate-mutants`` (both survivors fail the
+       check)
+   * - 3.4
+     - The specification left open whether the word that shows a short or
+       long packet is written, and which code a word with two faults
+       returns.
+     - minor
+     - interface.rst states both as the RTL behaves: the word is written,
+       and the earlier check wins, which gives code 4.
+     - ``framing`` (fault words with new values, words with two faults)
+   * - 3.5
+     - The plan stated two planned sizes, 84,000 and 90,000 cells.
+     - minor
+     - plan.rst gives one planned size a level, from the first synthesis at
+       N = 32.
+     - none needed (document)

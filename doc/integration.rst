@@ -1,7 +1,7 @@
 ISAR echo generator integration notes
 =====================================
 
-.. |run| replace:: release run of 671f8dd
+.. |run| replace:: release 1.0 run of dfc3ccf
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
@@ -15,11 +15,11 @@ floorplan are specified in plan.rst, and the ports, packets and registers in
 interface.rst.
 
 Every measured figure in these notes comes from the |run|, ``make
-signoff`` on a clean clone of that commit, which rebuilt both levels to GDS,
-ran the top's hold ECO and gave SIGNOFF PASS at both levels
-(runs/signoff_isar_echo.rst, runs/signoff_isar_target.rst). Its figures are
-the same in every digit as those of the first release run, of 22b93b5.
-Each table names the run that its figures come from.
+release`` on a clean clone of that commit, which rebuilt both levels to GDS,
+ran the top's hold ECO and gave SIGNOFF PASS at both levels under the
+release bars (runs/release_1.0.rst). Its final DEF files and recorded
+figures are the same as those of the earlier release runs of 22b93b5 and
+671f8dd. Each table names the run that its figures come from.
 
 Hand-off views
 --------------
@@ -630,19 +630,15 @@ Open and not run
 README.md (Status) says what is signed off. The items below are open or
 were not run, and none is judged by the sign-off.
 
-- The kit's extra DRC rules, which the sign-off leaves out for designs of
-  over 10,000 cells, and its density rules were not run in the |run|.
-- **Extra DRC rules, separate run (to be completed): the result of
-  ``signoff run signoff/LEVEL_extra.toml --only drc`` for each level is
-  entered here.**
+- The kit's extra DRC rules, which the release bars leave out for designs
+  of over 10,000 cells, ran in runs of their own on the same layouts
+  (runs/drc_extra_rules.rst).
+  The partition's run passed with no marker in 862 rules. The top's had
+  found no marker in 681 of its 862 rules when this release was recorded,
+  and its two longest groups (extra 0 and extra 4) were still running.
 - The GDS holds no metal fill, because the flow's fill step passes the
   routed database through unchanged, so the chip's fill and density check
-  must cover the block's area.
-- No release run has yet written the whole view set above. The |run|
-  wrote the LEF and the three Liberty views, and the GDS, the netlist, the
-  flow's one SPEF and the flow's SDC as ``final.gds``, ``final.v``,
-  ``final.spef`` and ``final.sdc``. It wrote no database, no netlist with
-  supply pins and no per-mode SDC.
+  must cover the block's area. The kit's density rules were not run.
 - At the top, DRC and LVS treat the partitions and the kit's SRAMs as black
   boxes. Each partition passed both in its own run, and the SRAM layouts
   are the kit's and were not checked inside.
@@ -654,9 +650,10 @@ were not run, and none is judged by the sign-off.
   Dynamic IR drop and electromigration were not judged.
 - No test patterns were generated and no fault coverage was measured. The
   scan flush checks shift only, and capture is not constrained.
-- The rtl check rests 218 of the top's 14,940 compare points (the IFFT
-  twiddle products) and 180 of the partition's 9,403 (the interpolator's
-  products) on 20,000 random cycles instead of a proof, as its notes say.
+- The rtl check rests 305 of the top's 14,940 compare points (the
+  accumulator's write data) and 172 of the partition's 9,403 (the
+  interpolator's products) on 20,000 random cycles instead of a proof, as
+  its notes say. The counts vary a little from run to run.
 - The sign-off's mutation run leaves five survivors at each level. The
   partition testbench catches two of the partition's, and the others are
   explained in tests/cases/README.rst.

@@ -551,13 +551,13 @@ The first estimate was 17,000 cells for the partition and 16,000 for the
 top's own logic, about 84,000 in all. The first synthesis at the slow corner
 gave the counts below (runs/first_synthesis.rst), with buffers included.
 
-=====================  ===============  ===============
-level                  N = 64           N = 32
-=====================  ===============  ===============
-``isar_target``        17,439           16,382
-``isar_echo`` own      25,920           24,670
-all, with 4 partitions 95,676           90,198
-=====================  ===============  ===============
+=======================  ===============  ===============
+level                    N = 64           N = 32
+=======================  ===============  ===============
+``isar_target``          17,439           16,382
+``isar_echo`` own        25,920           24,670
+all, with 4 partitions   95,676           90,198
+=======================  ===============  ===============
 
 N = 32 lies nearer the estimate, so ``LINE_POINTS`` is 32, and the N = 32
 counts are the planned sizes in the level table above. The top's own logic

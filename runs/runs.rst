@@ -167,3 +167,23 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - as the first
      - signoff_isar_echo.rst
+   * - extra DRC rules, partition (671f8dd layout)
+     - isar_target
+     - drc with the kit's extra rules, PASS
+     - -
+     - -
+     - -
+     - -
+     - 0 of 862 rules
+     - -
+     - drc_extra_rules.rst
+   * - confirming run, make signoff (dfc3ccf)
+     - both
+     - SIGNOFF PASS at both levels under the final limits, own checks pass
+     - +0.093 / +0.629
+     - 0
+     - +0.064 / +0.056
+     - 1,834 / 1 (adjusted)
+     - 0 (DRC and router)
+     - as the first
+     - signoff_isar_echo.rst

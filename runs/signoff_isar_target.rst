@@ -1,34 +1,29 @@
 Sign-off of the partition
 =========================
 
-``make synth layout-final`` rebuilt the partition from synthesis to GDS on
-the frozen outline (commit e0dcbda, flow of commit 3ff78c3), and
-``signoff run signoff/isar_target.toml`` judged it whole, with the kit's
-main DRC rules (the extra rules are left out for designs over 10,000 cells,
-as at a release). A first whole run with ``--record`` failed only on the
-rows of signoff/pending, under which nothing failed any more; with the rows
-removed, the second run gave::
+The confirming run, ``make signoff SIGNOFF_CORES=8`` on a clean clone of
+commit dfc3ccf, rebuilt the partition from synthesis to GDS and judged it
+whole under the final limits, with the kit's main DRC rules (the extra
+rules are left out for designs over 10,000 cells, as at a release)::
 
-    PASS  slack        42 of 42 items passed, 144 s
-    PASS  lvs          10 of 10 items passed, 587 s
-    PASS  drc          3 of 3 items passed, 597 s
-    PASS  mutants      2 of 2 items passed, 618 s
-    PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS isar_target: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  bench        15 of 15 items passed, 28 s
+    PASS  slack        42 of 42 items passed, 81 s
+    PASS  gatesim      24 of 24 items passed, 340 s
+    PASS  lvs          10 of 10 items passed, 352 s
+    PASS  drc          3 of 3 items passed, 361 s
+    PASS  mutants      2 of 2 items passed, 419 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS isar_target: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release run, ``make signoff`` on a clean clone of commit 22b93b5,
-rebuilt the partition from synthesis and judged it again::
-
-    PASS  slack        42 of 42 items passed, 82 s
-    PASS  lvs          10 of 10 items passed, 340 s
-    PASS  drc          3 of 3 items passed, 381 s
-    PASS  mutants      2 of 2 items passed, 410 s
-    SIGNOFF PASS isar_target: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-
-The 14 figures that it wrote to runs/signoff.csv equal the earlier run's
-in every digit, as the flow runs at a fixed thread count and seed. The
-record check is not applicable in a run with ``--record``, which writes the
-figures instead of comparing them.
+The goals now include the frozen outline (die area 1,377,474 um2, within 1%
+of 1,175.52 x 1,171.80 um). The 14 figures that it wrote to
+runs/signoff.csv equal the record of the earlier release runs (22b93b5 and
+671f8dd) in every digit, and its final DEF equals theirs byte for byte, as
+the flow runs at a fixed thread count and seed. The record check is not
+applicable in a run with ``--record``, which writes the figures instead of
+comparing them. The top's run with the kit's extra DRC rules shared the
+machine (runs/signoff_isar_echo.rst). The release run on the same commit is
+recorded in runs/release_1.0.rst.
 
 Figures
 -------
@@ -51,7 +46,7 @@ static IR drop                 1.4 mV (0.11%), limit 1.5%
 wire length                    1,091,266 um (Metal2 to Metal5)
 router and DRC violations      0 and 0
 coverage lines / branches      100% / 99.4%
-mutants all / control          90% / 80%
+mutants all / control          93.3% / 85%
 =============================  ==========================================
 
 The setup slack at the slow corner is set by the interpolator's first
@@ -64,6 +59,8 @@ the equiv check proved the final netlist equal to the synthesized one,
 and the equivalence proof of ``make equivalence`` proves the synthesized
 netlist equal to the RTL.
 
-What was not run here: the kit's extra DRC rules and its density rules, the
-stricter antenna deck of the kit, and flat timing across the levels, which
-is a run of its own.
+What was not run here: the kit's extra DRC rules, which ran in a run of
+their own with no marker (runs/drc_extra_rules.rst), its density rules,
+because the GDS holds no metal fill, the stricter antenna deck of the kit,
+and flat timing across the levels, which is a run of its own
+(runs/flat_timing.rst).

@@ -12,17 +12,20 @@ windows; the partition `isar_target`, hardened once and placed four times,
 holds one target's gather, interpolation and rotation. The design has 20
 SRAMs and about 90,000 cells at a line length of 32 points.
 
-![Routed partition isar_target](runs/isar_target_final.png)
+![Routed top isar_echo with its four partitions](runs/isar_echo_final.png)
+
+Release 1.0 is commit dfc3ccf (tag `v1.0`). doc/release_notes.rst
+lists what it contains, and doc/integration.rst is what chip integration
+reads first.
 
 ## Targets and measured results
 
-Figures come from the release run, `make signoff` on a clean clone of
-commit 22b93b5, which rebuilt both levels from synthesis to GDS and gave
-SIGNOFF PASS at both levels (runs/signoff_isar_target.rst,
-runs/signoff_isar_echo.rst), unless the row names another run. Its figures
-are recorded in runs/signoff.csv. A second release run, on a clean clone of
-commit 671f8dd, gave the same verdicts, the same own-check results and the
-same recorded figures in every digit.
+Figures come from the release run, `make release` on a clean clone of
+commit dfc3ccf, which rebuilt both levels from synthesis to GDS and
+gave SIGNOFF PASS at both levels under the release bars
+(runs/release_1.0.rst), unless the row names another run. The confirming
+run, `make signoff` on the same commit, recorded the same figures in
+runs/signoff.csv. The layout picture above is of that layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,57 +33,65 @@ same recorded figures in every digit.
 | hold, slow and fast | slack >= 0 | partition +0.064 ns, top +0.056 ns after the hold ECO (5 buffers) | sign-off slack, both levels |
 | pulse rate | one descriptor per 512 cycles | 512 cycles (bench_pulse_cycles) | sign-off bench and goals |
 | echo latency | exactly 1,024 cycles | 1,024 on every echo (bench_echo_latency_cycles) | sign-off bench and goals |
-| partition utilization | 53% | 53.0% (cells 336,001 um2 and macros 372,722 um2 over a 1,337,494 um2 core) | sign-off placement |
-| partition aspect | near-square | 1.003 (die 1,175.52 x 1,171.80 um) | floorplan check |
-| top outline | 2:1, channels <= 40 um | 2.001 (4,840.8 x 2,419.2 um), channels 39.84 um | floorplan check |
+| partition outline | 1,175.52 x 1,171.80 um within 1% | 1,377,474 um2 (die 1,175.52 x 1,171.80 um), aspect 1.003 | sign-off goals |
+| partition utilization | 53% | 53.0% (cells 336,001 um2 and macros 372,722 um2 over a 1,337,492 um2 core) | sign-off placement |
+| top outline | 4,840.80 x 2,419.20 um within 1%, 2:1, channels <= 40 um | 11,710,863 um2, aspect 2.001, channels 39.84 um | sign-off goals, floorplan check |
 | static IR drop | 1.5% per level | partition 0.11%, top 0.060% | sign-off ir |
-| flat timing, both levels | slack >= 0 | setup +0.093 ns, hold +0.050 ns; boundary paths +0.888 ns setup, +0.173 ns hold | runs/flat_timing.rst |
+| flat timing, both levels | slack >= 0 | setup +0.093 ns, hold +0.050 ns; boundary paths +0.888 ns setup, +0.173 ns hold | own check, runs/flat_timing.rst |
 | withdrawn 512x64 | in no netlist, DEF or GDS | none found | scripts/check_no_512x64.sh |
 | DRC, LVS, antennas | clean, no waiver | 0 violations at both levels (kit's main rules) | sign-off drc, lvs, antenna |
-| power | - | partition 11.3 mW, top 68.3 mW with the four partitions, at the workload | sign-off power |
-| cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,652 over both levels after layout, 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
+| kit's extra DRC rules | clean | partition 0 markers in 862 rules; top 0 markers in 681 of 862 rules, two groups unfinished | runs/drc_extra_rules.rst |
+| power | - | partition 11.3 mW, top 68.3 mW with the four partitions, at the workload (typical corner, an estimate) | sign-off power |
+| cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,652 logic cells over both levels after layout (buffers and ties aside), 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
 
 ## Status
 
-The design is signed off: the release run of commit 22b93b5 gave SIGNOFF
-PASS at both levels, and the own checks passed on its layouts (the 512x64
-search, the floorplan and scan check of both levels, the scan flush through
-all 32 chains, the four-state check on the RTL and the netlists, and flat
-timing across the hierarchy). `make views` wrote the hand-off views of both
-levels from it. The RTL is frozen (doc/plan.rst, "RTL freeze and outlines"),
-with the partition's die at 1,175.52 x 1,171.80 um and the top's at 4,840.8
-x 2,419.2 um.
-
-The commits after 22b93b5 add the partition testbench and documents only,
-and the second release run of 671f8dd judged the design again after them.
+Release 1.0 is signed off: the release run of dfc3ccf gave SIGNOFF
+PASS at both levels under the release bars, the own checks passed on its
+layouts (the 512x64 search, the floorplan and scan check of both levels,
+the scan flush through all 32 chains, the four-state check on the RTL and
+the netlists, and flat timing across the hierarchy), and `make views` wrote
+the hand-off views of both levels. The RTL is frozen (doc/plan.rst, "RTL
+freeze and outlines"), and the final DEF files of both levels have not
+changed since commit 671f8dd.
 
 Closed: the specification (doc/), the bit-exact reference model, the RTL of
 both levels at full size, the top-level testbench (twelve runs, coverage
 100% of lines at both levels), the partition testbench with a late line
-drain, the constraints of both levels in both modes, synthesis with the
-equivalence proof of the partition's netlist, both levels routed to GDS with
-the top's hold ECO by `make`, the top's LEF and Liberty views, and flat
-timing, whose earlier miss came from the kit's older cell Liberty
-(runs/flat_timing.rst).
+drain, the gated-clock check, the constraints of both levels in both modes,
+synthesis with the equivalence proof of the partition's netlist, both
+levels routed to GDS with the top's hold ECO by `make`, the hand-off views
+of both levels, and flat timing.
 
 Open, and not judged by the sign-off run:
 
-- The kit's extra DRC rules and its density rules were not run, since the
-  sign-off leaves them out for designs of over 10,000 cells.
-- The sign-off mutation run leaves five survivors at each level. Two of the
-  partition's are caught by the partition testbench, and the other eight
-  are explained in tests/cases/README.rst as changes that no run can show.
-- 305 of the top's 14,940 compare points in the rtl check, and 180 of the
+- The kit's extra DRC rules. The release configuration (signoff/LEVEL.toml)
+  keeps them off, as the release bars do for designs of over 10,000 cells,
+  because they run flat on one thread a group and take hours at the top.
+  They ran in runs of their own on the release layouts: the partition's
+  passed with no marker, and the top's had found none in 681 of 862 rules,
+  with two groups still running, when this release was recorded
+  (runs/drc_extra_rules.rst).
+- The kit's density rules were not run, because the GDS holds no metal
+  fill. The chip's fill and density check must cover the block.
+- The sign-off mutation run leaves five survivors at each level, within
+  its bars. The gated-clock check catches target 9 and top 22, and the
+  partition testbench targets 103 and 109 (tests/cases/README.rst). The
+  other six are explained there as changes that no run can show.
+- 305 of the top's 14,940 compare points in the rtl check, and 172 of the
   partition's, rest on 20,000 random cycles instead of a proof, as the
   check's notes say.
 - The top's Liberty views leave out the set_max_delay exceptions of the
   clock crossings, so they are tighter than the top (doc/integration.rst).
+- The confirming and release runs shared the machine with the top's
+  extra-rules DRC run, so their run times are longer than they would be
+  alone.
 
 ## Use
 
 The test command, which CI runs, is `make ci`. It runs the model's
-self-checks, the partition testbench,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels,
+self-checks, the partition testbench, the gated-clock check and its two
+mutants, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 synthesis, the equivalence proof, the partition through global placement
 with the floorplan check, and `signoff run --early` on both levels.
 
@@ -88,12 +99,16 @@ with the floorplan check, and `signoff run --early` on both levels.
 |---|---|
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make partition-test` | the partition testbench, lines drained late |
+| `make gate-check` | the gated-clock checker bound into three testbench runs |
+| `make gate-mutants` | the gated-clock check on the RTL and on the two clock-gating survivors |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make layout` | both levels through placement |
-| `make signoff` | every level from a clean checkout, then the sign-off, the own checks and the views |
-| `make views` | the hand-off views of both levels in build/views/ (GDS, LEF, Liberty of three corners, netlist, SPEF, SDC) |
+| `make signoff` | every level from a clean checkout, then the sign-off with `--record`, the own checks and the views |
+| `make release` | the same under the release bars (`signoff run --release`), compared with the recorded figures |
+| `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
+| `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules |
 
 Needed tools: the project's sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
@@ -108,12 +123,12 @@ time and never committed.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level and partition testbenches, the four-state bench and a cell model for own simulations |
 | model/ | the reference model and the case generator |
-| tests/cases/ | generated cases, one folder per bench run |
+| tests/cases/ | generated cases, one folder per bench run, and the survivor changes that the gated-clock check replays |
 | murphi/ | the two protocol models |
 | constraints/ | SDC by level and mode |
-| designs/, signoff/ | sign-off design files, configurations, locked limits and the pending list |
+| designs/, signoff/ | sign-off design files, configurations (a common part, the release variant and the extra-rules variant of each level), locked limits and the pending list |
 | flow/ | floorplan, power grid, scan, placement and routing scripts by level |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/ | own checks: 512x64 search, floorplan, scan flush, flat timing, platform setup |
-| doc/ | plan, interface, memory map, review table |
+| doc/ | plan, interface, memory map, integration notes, release notes, review table |
 | runs/ | runs table and run records |
