@@ -187,3 +187,23 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - as the first
      - signoff_isar_echo.rst
+   * - release 1.0, make release (dfc3ccf)
+     - both
+     - SIGNOFF PASS at both levels under --release, record compared, own checks pass, views
+     - +0.093 / +0.629
+     - 0
+     - +0.064 / +0.056
+     - 1,834 / 1 (adjusted)
+     - 0 (DRC and router)
+     - as the first
+     - release_1.0.rst
+   * - extra DRC rules, top (671f8dd layout, equal to dfc3ccf's)
+     - isar_echo
+     - drc with the kit's extra rules, 7 of 9 groups finished
+     - -
+     - -
+     - -
+     - -
+     - 0 in 681 of 862 rules
+     - -
+     - drc_extra_rules.rst
