@@ -49,11 +49,11 @@ and a CI trial ran for the last 4.
 Top
 ---
 
-The top's run started at 17:55 and was still running at 21:40,
-when this record was written. Its seven finished groups, 681 of its 862
+The top's run started at 17:55 and was still running at 22:57,
+when this record was last updated. Its seven finished groups, 681 of its 862
 rules, found no marker. The two longest extra groups were still running,
 each flat on one thread: extra 0 (179 rules, 22 minutes at the partition)
-and extra 4 (2 rules, 27 minutes at the partition), both past 210
+and extra 4 (2 rules, 27 minutes at the partition), both past 289
 minutes of processor time. The top's die is 8.5 times the partition's, and
 its finished extra groups took 5 to 14 times as long as at the partition.
 The partitions and the kit's SRAMs are black boxes at this level, so the
