@@ -80,21 +80,34 @@ Resets
   read of 0x05 is answered like any other read.
 
 The counter keeps one flag beside the count, set in the first held cycle
-and cleared when the head word is popped or by a link or core reset. The
-count is 16 flip-flops on core reset only, like the other counters; the
-flag is on the reset that clears the intake's packet state (link or core).
+and cleared when the head word is popped or by a link or core reset. A
+step flop registers each count, as ``pulse_take`` and ``error_seen`` do for
+the other counters, so a link reset that starts in the first held cycle
+can change the count by one at most. The count and the step are on core
+reset only, and the flag is on the reset that clears the intake's packet
+state (link or core). The change adds 18 flip-flops.
+
+The read decode for word 1 takes 0x05 for reads only. Packet kinds that
+never reach word 1 keep the decode of release 1.0, so that only the read
+path and the new counter change.
 
 Reads and counts in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read takes its register value in the cycle in which its address word
 (word 1) is at the head of the link FIFO. In that cycle the intake is in a
-packet, not waiting for a header, so no descriptor can be counted in the
-same cycle: a read returns every count made in the cycles before its
-address word, and none made after. The two can't meet in one cycle.
+packet, not waiting for a header, so no descriptor can be held in the same
+cycle. A descriptor ahead of the read in link order was held at least two
+cycles before the read's word 1 reached the head, so its count is in. A
+read therefore returns the number of held descriptors ahead of it in link
+order.
 
 Scan
 ~~~~
+
+interface.rst (Late descriptors) gives the rule as the host sees it at the
+ports, with the cycle of each cause and the release's one other change in
+the replies (a read of 0x05 without ``link_last`` now gives code 3).
 
 The new flip-flops are scan flip-flops on the top's core chains, clocked
 from the existing core clock tree near the intake. A scan shift changes

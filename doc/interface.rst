@@ -194,7 +194,8 @@ reply FIFO has no free entry.
 Registers
 ---------
 
-The register read addresses of the top are listed below. Every other
+The register read addresses of the top are listed below. Word 1 of a read
+gives the address in bits [7:0], and bits [31:8] are ignored. Every other
 address is undefined and gives a range error. Core reset clears the
 counters and ``TARGET_ENABLE``.
 
@@ -209,7 +210,75 @@ addr  name             value
 0x03  ERROR_COUNT      malformed packets since core reset, wrapping
 0x04  TARGET_ENABLE    [3:0] the enable bit last written to each target's
                        ``CONTROL`` register
+0x05  LATE_COUNT       [15:0] held descriptors since core reset, wrapping
+                       (see Late descriptors). [31:16] read 0. Added in release 1.1.
 ====  ===============  ===========================================================
+
+Late descriptors
+~~~~~~~~~~~~~~~~
+
+``LATE_COUNT`` was added in release 1.1. It counts the descriptors whose
+echo goes out late against the host's timing because they had to wait at
+the head of the link FIFO.
+
+A descriptor is *held* in a cycle of ``core_clk`` in which the intake waits
+for a header, the word at the head of the link FIFO is a well-formed
+descriptor (kind 1, length 0, ``link_last``) and the intake does not take
+it. The intake holds such a descriptor for these causes, alone or together:
+
+=================  ============================================================
+cause              the descriptor is held
+=================  ============================================================
+pulse spacing      before the 512th rising edge of ``core_clk`` after the edge
+                   at which the previous descriptor was taken
+windows            after a core reset, while ``STATUS.ready`` is 0
+credit             while one of the four configuration links has no credit
+reply space        while the reply FIFO has no free entry. With ``reply_ready``
+                   low the reply port holds one reply and the FIFO four more,
+                   so the intake holds every header once five replies are
+                   unanswered.
+=================  ============================================================
+
+A descriptor that is held in at least one cycle adds one to ``LATE_COUNT``,
+once, however long it waits and for however many causes. One that is
+taken in its first cycle at the head is not counted. The count steps two
+edges of ``core_clk`` after the start of the first held cycle, the same
+one cycle late as ``PULSE_COUNT`` and ``ERROR_COUNT``.
+
+- Only cycles at the head as the next header count. Time spent in the link
+  FIFO behind other packets, or with ``link_ready`` low, does not.
+- A malformed descriptor (a length other than 0, or no ``link_last``) is
+  answered with its error as soon as there is reply space, without waiting
+  for the spacing, the windows or a credit, and is never counted. Nor is a
+  word that looks like a descriptor inside a packet, even while it waits
+  for a credit at the head.
+- At the top's ports a wait for credit always lies inside the spacing wait,
+  because a partition holds configuration words only until its gather has
+  ended.
+- A read of 0x05 returns the number of held descriptors ahead of it in link
+  order since the last core reset. A read and a count never fall in the
+  same cycle, because a read is answered from its word 1, when the intake
+  is in a packet and no descriptor can be held.
+- A link reset leaves ``LATE_COUNT`` as it was, a held descriptor that the
+  reset cuts off included, although that descriptor never becomes a pulse.
+  ``LATE_COUNT`` can therefore exceed ``PULSE_COUNT``. A link reset that
+  starts in a descriptor's first held cycle may or may not count it, and
+  changes the count by one at most.
+- Core reset clears ``LATE_COUNT``. The first read after a core reset, or
+  after both resets, returns 0 unless a descriptor has been held since. A
+  descriptor that reaches the head before ``STATUS.ready`` is 1 is counted.
+- After a scan shift ``LATE_COUNT`` is undefined until a core reset.
+
+From the ports, a descriptor's arrival at the head is known to one cycle
+only, because the link crossing takes three or four edges of ``core_clk``,
+and the end of the windows and reply-space causes also pass through
+synchronizers. Whether a descriptor that reaches the head within two core
+cycles of the end of a cause is counted is therefore not specified at the
+ports.
+
+Release 1.1 changes the replies to one more case. A read of 0x05 without
+``link_last`` on word 1 now gives code 3 (long) where release 1.0 gave
+code 4 (range) for that undefined address.
 
 Each partition holds five motion registers, written by motion write packets
 and cleared by core reset.
@@ -288,7 +357,8 @@ Where requests meet
        includes that pulse and ``STATUS.busy`` is 1.
    * - descriptor that must wait
      - It waits in the intake until it may be taken (spacing, zeroed
-       windows, four credits). Every packet behind it waits too, and
+       windows, four credits, reply space) and is counted in
+       ``LATE_COUNT``. Every packet behind it waits too, and
        ``link_ready`` falls once the link FIFO is full. No packet overtakes a
        descriptor.
    * - two or more targets on one window address
