@@ -63,7 +63,7 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
 LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
 LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl \
   flow/isar_echo/abstract.tcl
-LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl \
+LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl flow/common/functional_eco.tcl \
   flow/common/view_netlist.tcl flow/common/view_sdc.tcl
 LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
 LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
@@ -222,3 +222,51 @@ endef
 
 $(eval $(call LEVEL_VIEWS,isar_target))
 $(eval $(call LEVEL_VIEWS,isar_echo))
+
+# RELEASE 1.1 FUNCTIONAL ECO
+# The patch's cones are laid into the routed 1.0 top after its hold ECO, in
+# a flow variant of their own; a hold round on the sign-off's extraction of
+# the ECO layout follows, as for 1.0.
+ECO_DIR := build/isar_echo_eco
+ECO_MODULE ?= isar_intake
+ECO_INSTANCE ?= u_intake
+ECO_START_DB = $(abspath build/isar_echo/final.odb)
+ECO_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(LAYOUT_PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(ABSTRACT_DIR)/isar_target_slow.lib
+
+.PHONY: eco-source eco-functional eco-hold
+eco-source: $(ECO_SOURCE)/.done
+
+$(ECO_SOURCE)/.done: $(wildcard eco/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
+	scripts/eco_source.sh $(ECO_SOURCE)
+	touch $@
+
+$(ECO_DIR)/changed.txt: $(ECO_SOURCE)/.done scripts/eco_registers.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) \
+	  --old rtl/isar_pkg.sv rtl/$(ECO_MODULE).sv --new $(ECO_SOURCE)/rtl/isar_pkg.sv $(ECO_SOURCE)/rtl/$(ECO_MODULE).sv \
+	  --out $@
+
+$(ECO_DIR)/edits.tcl: $(ECO_SYNTH) $(ECO_DIR)/changed.txt build/isar_echo/final.def scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SYNTH) --start build/isar_echo/final.v --top isar_echo \
+	  --changed $(ECO_DIR)/changed.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-twin sg13g2_dfrbp_1=sg13g2_sdfrbp_1 \
+	  --tcl $@ --report $(ECO_DIR)/cones.txt
+
+eco-functional: $(ECO_DIR)/functional.odb
+
+$(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl
+	mkdir -p $(ECO_DIR)/reports
+	$(call layout_flow,isar_echo) FLOW_VARIANT=functional run RUN_SCRIPT=$(CURDIR)/flow/common/functional_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_functional_eco ECO_DB=$(ECO_START_DB) \
+	  ECO_SDC=$(abspath build/isar_echo/final.sdc) \
+	  ECO_EDITS=$(abspath $(ECO_DIR)/edits.tcl) ECO_REPORT_DIR=$(abspath $(ECO_DIR)/reports) \
+	  ECO_MAX_FANOUT=8 ECO_BUFFER=sg13g2_buf_2 ECO_PREFIX=eco_
+	$(call layout_flow,isar_echo) FLOW_VARIANT=functional do-6_report do-gds
+	for view in odb def v spef sdc gds; do \
+	  cp $(call layout_results,isar_echo,functional)/6_final.$$view $(ECO_DIR)/final.$$view; \
+	done
+	cp $(call layout_logs,isar_echo,functional)/6_0_functional_eco.log $(ECO_DIR)/functional_eco.log
+	cp $(ECO_DIR)/final.odb $@
+	$(call layout_picture,$(ECO_DIR)/final.def,$(ECO_DIR)/final.png,$(LAYOUT_LEFS_isar_echo))
