@@ -1,10 +1,7 @@
+# The checks that every configuration of the top shares. The design file and
+# the layout under judgement stay in each configuration, since an included
+# file can't be overridden.
 include = "signoff/isar_echo.limits.toml"
-design = "designs/isar_echo.json"
-
-[files]
-synth = "build/synth/isar_echo/synth.v"
-def = "build/isar_echo/final.def"
-gds = "build/isar_echo/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,6 +2,12 @@
 # the kit's main DRC rules. The extra rules run in the variant
 # isar_echo_extra.toml.
 include = "signoff/isar_echo.common.toml"
+design = "designs/isar_echo.json"
+
+[files]
+synth = "build/synth/isar_echo/synth.v"
+def = "build/isar_echo/final.def"
+gds = "build/isar_echo/final.gds"
 
 # Over 10,000 cells the release bars leave the kit's extra DRC rules out,
 # and this configuration does the same, so that every run judges what the
