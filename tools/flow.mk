@@ -225,8 +225,7 @@ $(eval $(call LEVEL_VIEWS,isar_echo))
 
 # RELEASE 1.1 FUNCTIONAL ECO
 # The patch's cones are laid into the routed 1.0 top after its hold ECO, in
-# a flow variant of their own; a hold round on the sign-off's extraction of
-# the ECO layout follows, as for 1.0.
+# a flow variant of their own, and its views are written under build/isar_echo_eco.
 ECO_DIR := build/isar_echo_eco
 ECO_MODULE ?= isar_intake
 ECO_INSTANCE ?= u_intake
@@ -235,7 +234,7 @@ ECO_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(LAYOUT_PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(ABSTRACT_DIR)/isar_target_slow.lib
 
-.PHONY: eco-source eco-functional eco-hold
+.PHONY: eco-source eco-functional
 eco-source: $(ECO_SOURCE)/.done
 
 $(ECO_SOURCE)/.done: $(wildcard eco/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
@@ -262,7 +261,8 @@ $(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl
 	  RUN_LOG_NAME_STEM=6_0_functional_eco ECO_DB=$(ECO_START_DB) \
 	  ECO_SDC=$(abspath build/isar_echo/final.sdc) \
 	  ECO_EDITS=$(abspath $(ECO_DIR)/edits.tcl) ECO_REPORT_DIR=$(abspath $(ECO_DIR)/reports) \
-	  ECO_MAX_FANOUT=8 ECO_BUFFER=sg13g2_buf_2 ECO_PREFIX=eco_
+	  ECO_MAX_FANOUT=8 ECO_BUFFER=sg13g2_buf_2 ECO_PREFIX=eco_ ECO_SETUP_MARGIN=0.1 \
+	  ECO_CONSTRAINTS=$(abspath constraints/isar_echo_func.sdc)
 	$(call layout_flow,isar_echo) FLOW_VARIANT=functional do-6_report do-gds
 	for view in odb def v spef sdc gds; do \
 	  cp $(call layout_results,isar_echo,functional)/6_final.$$view $(ECO_DIR)/final.$$view; \
@@ -270,3 +270,4 @@ $(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl
 	cp $(call layout_logs,isar_echo,functional)/6_0_functional_eco.log $(ECO_DIR)/functional_eco.log
 	cp $(ECO_DIR)/final.odb $@
 	$(call layout_picture,$(ECO_DIR)/final.def,$(ECO_DIR)/final.png,$(LAYOUT_LEFS_isar_echo))
+
