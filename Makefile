@@ -6,6 +6,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := isar_target isar_echo
+# Sign-off configurations: both 1.0 levels and the release 1.1 ECO of the top
+CONFIGS := isar_target isar_echo isar_echo_eco
 
 # A checkout or copy gives every file a new date. Unchanged files get their
 # earlier dates back, so that a stage is redone only when an input's content
@@ -18,7 +20,8 @@ include tools/flow.mk
 
 .PHONY: help cases model-test model bench partition-test gate-check gate-mutants fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
-        signoff signoff-levels eco-top release views clean
+        signoff signoff-levels eco-top eco eco-check eco-bench release views clean \
+        check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -30,6 +33,8 @@ help:
 	@echo "make synth        synthesis of both levels"
 	@echo "make layout       both levels through placement"
 	@echo "make layout-final both levels to routed databases and GDS"
+	@echo "make eco          the release 1.1 ECO of the top on the routed 1.0 layout"
+	@echo "make eco-bench    the testbench's twelve runs on the patched RTL"
 	@echo "make views        the hand-off views of each level under build/views"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
@@ -64,6 +69,9 @@ fourstate:
 fourstate-netlists: build/isar_echo/final.def build/isar_target/final.def
 	tools/fourstate.sh build/isar_echo/final.v build/isar_target/final.v
 
+eco-bench: eco-source
+	build/eco/src/tb/run_bench.sh
+
 # OWN CHECKS
 check-512x64:
 	scripts/check_no_512x64.sh
@@ -84,10 +92,31 @@ flat-timing:
 	scripts/flat_timing.sh build/isar_echo/final.v build/isar_target/final.v \
 	    'build/owncheck/spef/isar_echo_{corner}.spef' 'build/owncheck/spef/isar_target_{corner}.spef'
 
+# The same checks on the ECO layout of the top
+check-floorplan-eco: build/isar_echo_eco/final.def
+	$(PYTHON) scripts/check_floorplan.py --def build/isar_echo_eco/final.def --config flow/isar_echo/config.mk \
+	    $(addprefix --lef ,$(LAYOUT_LEFS_isar_echo))
+
+scan-flush-eco: build/isar_echo_eco/final.def
+	$(PYTHON) scripts/scan_flush.py isar_echo build/isar_echo_eco/final.v build/isar_target/final.v --name isar_echo_eco
+
+fourstate-eco: build/isar_echo_eco/final.def
+	FOURSTATE_OUT=build/owncheck/fourstate_eco tools/fourstate.sh --rtl build/eco/src
+	FOURSTATE_OUT=build/owncheck/fourstate_eco tools/fourstate.sh build/isar_echo_eco/final.v build/isar_target/final.v
+
+flat-timing-eco:
+	mkdir -p build/owncheck/spef
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    ln -sfn ../../signoff/isar_echo_eco/parasitics/$$corner.spef build/owncheck/spef/isar_echo_eco_$${corner%%_*}.spef; \
+	done
+	FLAT_OUT=build/owncheck/flat_eco scripts/flat_timing.sh build/isar_echo_eco/final.v build/isar_target/final.v \
+	    'build/owncheck/spef/isar_echo_eco_{corner}.spef' 'build/owncheck/spef/isar_target_{corner}.spef'
+
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
-	             fourstate fourstate-netlists flat-timing; do \
+	             fourstate fourstate-netlists flat-timing \
+	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
@@ -127,7 +156,7 @@ SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 
 signoff-levels:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
 	        || status=1; \
 	done; \
@@ -139,10 +168,22 @@ eco-top:
 	    --out build/signoff/isar_echo_timing -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory eco-isar_echo
 
+# RELEASE 1.1 ECO
+eco: eco-functional
+	$(MAKE) --no-print-directory eco-check
+
+# The cells that the ECO removed must be the ones that the configuration
+# lets the frozen check pass.
+eco-check:
+	$(PYTHON) scripts/eco_check.py --config signoff/isar_echo_eco.toml \
+	    --removed build/isar_echo_eco/reports/removed_cells.txt --report build/isar_echo_eco/cones.txt
+
 signoff:
-	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views
+	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views \
+	    build/eco build/isar_echo_eco
 	$(MAKE) --no-print-directory platform synth layout-final
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -17,7 +17,10 @@ class EcoError(Exception):
 # NETLIST
 
 def name_of(token):
-    return token[1:] if token.startswith("\\") else token
+    """A name as the layout database holds it: escaped identifiers keep their brackets escaped."""
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
 
 
 def split_concatenation(tokens, path, instance):
@@ -214,9 +217,10 @@ def main():
         bit = line.split("#")[0].strip()
         if not bit:
             continue
-        if bit not in by_output:
+        escaped = bit.replace("[", "\\[").replace("]", "\\]")
+        if escaped not in by_output and bit not in by_output:
             raise EcoError(f"changed register {bit} drives no net of that name in {args.netlist}")
-        changed.append(by_output[bit])
+        changed.append(by_output.get(escaped, by_output.get(bit)))
     added = sorted(name for name in registers if name not in start_cells)
     for name in added:
         if cells[name][0] not in twins:

@@ -25,7 +25,7 @@ fi
 # openroad serves as well as the standalone timer
 timer=${FLAT_STA:-sta}
 command -v "$timer" >/dev/null || { echo "FLAT TIMING FAIL $timer is not on PATH"; exit 1; }
-out=build/owncheck/flat
+out=${FLAT_OUT:-build/owncheck/flat}
 mkdir -p "$out"
 
 failed=0

@@ -152,8 +152,11 @@ set eco::loads {}
 set eco::orphans {}
 set eco::registers {}
 set eco::rewired {}
-set start_count [llength [$block getInsts]]
 remove_fillers
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 global_route -start_incremental
 source $::env(ECO_EDITS)
 
@@ -287,67 +290,98 @@ foreach inst $locked {
 
 # CLOCK
 # The new flops hang on new leaf buffers, copies of the leaf buffer that
-# clocks their neighbour register, driven from that buffer's own input, so
-# that their insertion delay matches the register they sit beside.
-proc eco::clock_leaf { reference } {
-  set net [eco::resolve $reference]
-  set driver [eco::driver $net]
-  if { $driver == "NULL" } {
-    error "ECO: clock net [$net getName] has no driver"
-  }
-  return $driver
-}
-
-set clock_groups {}
-foreach inst $eco::registers {
-  set clock_pin [$inst findITerm CLK]
-  if { [$clock_pin getNet] == "NULL" } {
-    error "ECO: [$inst getName] has no clock"
-  }
-}
-set leaf_nets {}
-foreach inst $eco::registers {
-  set net [[$inst findITerm CLK] getNet]
-  dict lappend leaf_nets [$net getName] $inst
-}
-set clock_buffers 0
-dict for {name registers} $leaf_nets {
-  set net [$block findNet $name]
-  set leaf [eco::driver $net]
-  set leaf_inst [$leaf getInst]
-  set leaf_input [eco::input_of $leaf_inst]
-  set parent [$leaf_input getNet]
-  set registers [lsort -command {apply {{a b} {
-    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }}}} $registers]
-  for { set first 0 } { $first < [llength $registers] } { incr first $max_fanout } {
-    set group [lrange $registers $first [expr { $first + $max_fanout - 1 }]]
-    set buffer [eco::instance ${prefix}clock_buffer_[incr eco::serial] [[$leaf_inst getMaster] getName]]
-    set output [eco::net ${prefix}clock_net_$eco::serial]
-    $output setSigType CLOCK
-    [$buffer findITerm [[$leaf_input getMTerm] getName]] connect $parent
-    [$buffer findITerm [[$leaf getMTerm] getName]] connect $output
-    foreach inst $group {
-      [$inst findITerm CLK] connect $output
-    }
-    set place [eco::neighbours_mean $buffer]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    eco::touch $parent
-    eco::touch $output
-    incr clock_buffers
-    puts "ECO: clock leaf [$output getName] from [$parent getName] (beside [$leaf_inst getName]), [llength $group] flops"
-  }
-  eco::touch $net
-}
-
-# SCAN
-# The new flops join the chain of the start scan flop nearest to them, just
-# ahead of it, in order of place. The chain keeps its clock domain and its end.
+# clocks their neighbour register. The leaves are driven from that buffer's
+# parent net where it has room under the fanout limit, or else from a copy
+# of the parent's buffer on the net above, so that the new flops sit as deep
+# in the tree as the register beside them.
 proc eco::distance { a b } {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
+
+proc eco::output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "ECO: [$inst getName] has no output"
+}
+
+proc eco::copy_buffer { template input_net name net_name } {
+  set buffer [eco::instance $name [[$template getMaster] getName]]
+  set output [eco::net $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm [[[eco::input_of $template] getMTerm] getName]] connect $input_net
+  [$buffer findITerm [[[eco::output_of $template] getMTerm] getName]] connect $output
+  eco::touch $input_net
+  eco::touch $output
+  return $buffer
+}
+
+proc eco::place_at_mean { inst } {
+  set place [eco::neighbours_mean $inst]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_groups {}
+foreach inst $eco::registers {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    error "ECO: [$inst getName] has no clock"
+  }
+  dict lappend leaf_groups [$net getName] $inst
+}
+set clock_buffers 0
+dict for {name registers} $leaf_groups {
+  set leaf_net [$block findNet $name]
+  set template [[eco::driver $leaf_net] getInst]
+  set parent [[eco::input_of $template] getNet]
+  set parent_buffer [[eco::driver $parent] getInst]
+  set leaves [expr { ([llength $registers] + $max_fanout - 1) / $max_fanout }]
+  foreach inst $registers {
+    [$inst findITerm CLK] disconnect
+  }
+  eco::touch $leaf_net
+
+  if { [eco::sinks $parent] + $leaves > $max_fanout } {
+    set above [[eco::input_of $parent_buffer] getNet]
+    if { [eco::sinks $above] + 1 > $max_fanout } {
+      error "ECO: neither [$parent getName] nor [$above getName] has room for the new leaves"
+    }
+    set copy [eco::copy_buffer $parent_buffer $above ${prefix}clock_buffer_[incr eco::serial] \
+      ${prefix}clock_net_$eco::serial]
+    puts "ECO: clock branch [[[eco::output_of $copy] getNet] getName] from [$above getName], a copy of [$parent_buffer getName]"
+    set branch $copy
+    set parent [[eco::output_of $copy] getNet]
+    incr clock_buffers
+  } else {
+    set branch ""
+  }
+
+  set registers [lsort -command {apply {{a b} {
+    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }}}} $registers]
+  for { set first 0 } { $first < [llength $registers] } { incr first $max_fanout } {
+    set group [lrange $registers $first [expr { $first + $max_fanout - 1 }]]
+    set buffer [eco::copy_buffer $template $parent ${prefix}clock_buffer_[incr eco::serial] \
+      ${prefix}clock_net_$eco::serial]
+    foreach inst $group {
+      [$inst findITerm CLK] connect [[eco::output_of $buffer] getNet]
+    }
+    eco::place_at_mean $buffer
+    incr clock_buffers
+    puts "ECO: clock leaf [[[eco::output_of $buffer] getNet] getName] from [$parent getName], a copy of [$template getName], [llength $group] flops"
+  }
+  if { $branch ne "" } {
+    eco::place_at_mean $branch
+  }
+}
+
+# SCAN
+# The new flops join the chain of the start scan flop nearest to them, just
+# ahead of it, in order of place. The chain keeps its clock domain and its end.
 set new_flops [lsort -command {apply {{a b} {
   expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }}}} $eco::registers]
 set anchor [lindex $new_flops 0]
@@ -419,6 +453,54 @@ foreach inst $locked {
 }
 global_connect
 
+# REPAIR
+# Slew, load and setup are repaired on placement estimates with every start
+# cell and every untouched start net held, so that only the patch's cells
+# are sized and buffered.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+set held_nets 0
+foreach inst [$block getInsts] {
+  if { [dict exists $start_names [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { ![dict exists $eco::touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} } {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+report_worst_slack -max -digits 3
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+set eco::added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $start_names [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend eco::added $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 # ROUTING
 # Nets of the new cells and every start net whose pins changed lose their
 # wires and are routed again with the new ones.
@@ -438,7 +520,7 @@ dict for {name net} $eco::touched {
   }
   incr rerouted
 }
-puts "ECO: [expr { [llength [$block getInsts]] - $start_count }] cells added in all, $clock_buffers clock buffers, $rerouted nets routed again"
+puts "ECO: [llength $eco::added] cells added in all, $clock_buffers clock buffers, $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
