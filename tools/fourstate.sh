@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/owncheck/fourstate
+out=${FOURSTATE_OUT:-build/owncheck/fourstate}
 rtl_root=.
 netlists=()
 while [ $# -gt 0 ]; do
