@@ -172,18 +172,19 @@ $(ABSTRACT_VIEWS) &: build/isar_target/final.odb flow/isar_target/abstract.tcl
 	done
 
 # TOP VIEWS
-# The top's own LEF and Liberty for chip integration, from the database after
-# the hold ECO, each corner in a session of its own.
-TOP_VIEW_DIR := build/isar_echo/abstract
+# The top's own LEF and Liberty for chip integration, from the release 1.1
+# ECO database, each corner in a session of its own.
+TOP_VIEW_SOURCE := build/isar_echo_eco
+TOP_VIEW_DIR := $(TOP_VIEW_SOURCE)/abstract
 TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
 
-$(TOP_VIEWS) &: build/isar_echo/final.odb flow/isar_echo/abstract.tcl
+$(TOP_VIEWS) &: $(TOP_VIEW_SOURCE)/final.odb flow/isar_echo/abstract.tcl
 	mkdir -p $(TOP_VIEW_DIR)
 	for corner in $(ABSTRACT_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) \
-	  VIEW_DB=$(abspath build/isar_echo/final.odb) \
-	  VIEW_SPEF=$(abspath build/isar_echo/final.spef) \
+	  VIEW_DB=$(abspath $(TOP_VIEW_SOURCE)/final.odb) \
+	  VIEW_SPEF=$(abspath $(TOP_VIEW_SOURCE)/final.spef) \
 	  VIEW_SDC=$(abspath $(LAYOUT_SDC_isar_echo)) \
 	  $(call layout_flow,isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -200,28 +201,29 @@ layout-final: final-isar_target final-isar_echo
 # final database, each in a layout session of its own.
 VIEW_MODES := func shift
 
+# $(2) is the folder of the level's final database.
 define LEVEL_VIEWS
 .PHONY: views-$(1)
-views-$(1): build/$(1)/views/$(1)_power.v $(foreach m,$(VIEW_MODES),build/$(1)/views/$(1)_$(m).sdc)
+views-$(1): $(2)/views/$(1)_power.v $(foreach m,$(VIEW_MODES),$(2)/views/$(1)_$(m).sdc)
 
-build/$(1)/views/$(1)_power.v: build/$(1)/final.odb flow/common/view_netlist.tcl
-	mkdir -p build/$(1)/views
+$(2)/views/$(1)_power.v: $(2)/final.odb flow/common/view_netlist.tcl
+	mkdir -p $(2)/views
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlist.tcl \
-	  RUN_LOG_NAME_STEM=view_netlist VIEW_DB=$(abspath build/$(1)/final.odb) \
+	  RUN_LOG_NAME_STEM=view_netlist VIEW_DB=$(abspath $(2)/final.odb) \
 	  VIEW_NETLIST=$(abspath $$@.tmp)
 	mv $$@.tmp $$@
 
-build/$(1)/views/$(1)_%.sdc: build/$(1)/final.odb constraints/$(1)_%.sdc flow/common/view_sdc.tcl
-	mkdir -p build/$(1)/views
+$(2)/views/$(1)_%.sdc: $(2)/final.odb constraints/$(1)_%.sdc flow/common/view_sdc.tcl
+	mkdir -p $(2)/views
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl \
-	  RUN_LOG_NAME_STEM=view_sdc_$$* VIEW_DB=$(abspath build/$(1)/final.odb) \
-	  VIEW_CORNER=slow VIEW_SPEF=$(abspath build/$(1)/final.spef) \
+	  RUN_LOG_NAME_STEM=view_sdc_$$* VIEW_DB=$(abspath $(2)/final.odb) \
+	  VIEW_CORNER=slow VIEW_SPEF=$(abspath $(2)/final.spef) \
 	  VIEW_MODE_SDC=$(abspath constraints/$(1)_$$*.sdc) VIEW_SDC=$(abspath $$@.tmp)
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call LEVEL_VIEWS,isar_target))
-$(eval $(call LEVEL_VIEWS,isar_echo))
+$(eval $(call LEVEL_VIEWS,isar_target,build/isar_target))
+$(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE)))
 
 # RELEASE 1.1 FUNCTIONAL ECO
 # The patch's cones are laid into the routed 1.0 top after its hold ECO, in
