@@ -202,15 +202,20 @@ release:
 # is missing or empty fails the target.
 VIEW_CORNERS := slow typ fast
 
-views: build/isar_target/final.def build/isar_echo/final.def abstract-isar_target abstract-isar_echo \
+# The top's views come from the release 1.1 ECO database.
+VIEW_SOURCE_isar_target := build/isar_target
+VIEW_SOURCE_isar_echo := build/isar_echo_eco
+
+views: build/isar_target/final.def build/isar_echo_eco/final.def abstract-isar_target abstract-isar_echo \
        views-isar_target views-isar_echo
 	for level in $(LEVELS); do \
 	    folder=build/views/$$level; \
+	    source=$$(case $$level in isar_target) echo $(VIEW_SOURCE_isar_target);; *) echo $(VIEW_SOURCE_isar_echo);; esac); \
 	    rm -rf $$folder; mkdir -p $$folder; \
-	    for view in odb gds v spef; do cp build/$$level/final.$$view $$folder/$$level.$$view; done; \
-	    cp build/$$level/abstract/$$level.lef $$folder/; \
-	    for corner in $(VIEW_CORNERS); do cp build/$$level/abstract/$${level}_$$corner.lib $$folder/; done; \
-	    cp build/$$level/views/$${level}_power.v build/$$level/views/$${level}_*.sdc $$folder/; \
+	    for view in odb gds v spef; do cp $$source/final.$$view $$folder/$$level.$$view; done; \
+	    cp $$source/abstract/$$level.lef $$folder/; \
+	    for corner in $(VIEW_CORNERS); do cp $$source/abstract/$${level}_$$corner.lib $$folder/; done; \
+	    cp $$source/views/$${level}_power.v $$source/views/$${level}_*.sdc $$folder/; \
 	    for view in $$level.odb $$level.gds $$level.v $${level}_power.v $$level.spef $$level.lef \
 	                $(foreach c,$(VIEW_CORNERS),$${level}_$(c).lib) \
 	                $(foreach m,$(VIEW_MODES),$${level}_$(m).sdc); do \
