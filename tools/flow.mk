@@ -228,33 +228,9 @@ $(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE)))
 # RELEASE 1.1 FUNCTIONAL ECO
 # The patch's cones are laid into the routed 1.0 top after its hold ECO, in
 # a flow variant of their own, and its views are written under build/isar_echo_eco.
-ECO_DIR := build/isar_echo_eco
-ECO_MODULE ?= isar_intake
-ECO_INSTANCE ?= u_intake
 ECO_START_DB = $(abspath build/isar_echo/final.odb)
-ECO_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(LAYOUT_PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib) \
-  $(ABSTRACT_DIR)/isar_target_slow.lib
 
-.PHONY: eco-source eco-functional
-eco-source: $(ECO_SOURCE)/.done
-
-$(ECO_SOURCE)/.done: $(wildcard eco/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
-	scripts/eco_source.sh $(ECO_SOURCE)
-	touch $@
-
-$(ECO_DIR)/changed.txt: $(ECO_SOURCE)/.done scripts/eco_registers.py
-	mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) \
-	  --old rtl/isar_pkg.sv rtl/$(ECO_MODULE).sv --new $(ECO_SOURCE)/rtl/isar_pkg.sv $(ECO_SOURCE)/rtl/$(ECO_MODULE).sv \
-	  --out $@
-
-$(ECO_DIR)/edits.tcl: $(ECO_SYNTH) $(ECO_DIR)/changed.txt build/isar_echo/final.def scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SYNTH) --start build/isar_echo/final.v --top isar_echo \
-	  --changed $(ECO_DIR)/changed.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-twin sg13g2_dfrbp_1=sg13g2_sdfrbp_1 \
-	  --tcl $@ --report $(ECO_DIR)/cones.txt
-
+.PHONY: eco-functional
 eco-functional: $(ECO_DIR)/functional.odb
 
 $(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl

@@ -70,8 +70,8 @@ tools-check:
 	done
 
 # RELEASE 1.1 SYNTHESIS
-# The patched RTL is synthesized with the settings of the 1.0 top.
-ECO_SOURCE := build/eco/src
+# The patched RTL (ECO_SOURCE, from the Makefile) is synthesized with the
+# settings of the 1.0 top.
 ECO_SYNTH := $(SYNTH_DIR)/isar_echo_eco/synth.v
 eco_design_files = $(patsubst rtl/$(ECO_MODULE).sv,$(ECO_SOURCE)/rtl/$(ECO_MODULE).sv,$(call design_files,isar_echo))
 
