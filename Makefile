@@ -14,13 +14,20 @@ CONFIGS := isar_target isar_echo isar_echo_eco
 # changes.
 CONTENT_DATES := $(shell mkdir -p build && $(PYTHON) scripts/content_dates.py build/content_dates.json)
 
+# RELEASE 1.1
+# The patched sources under build/eco/src, and the ECO layout's folder
+ECO_SOURCE := build/eco/src
+ECO_DIR := build/isar_echo_eco
+ECO_MODULE := isar_intake
+ECO_INSTANCE := u_intake
+
 include tools/tools.mk
 include tools/flow.mk
 
 
 .PHONY: help cases model-test model bench partition-test gate-check gate-mutants fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
-        signoff signoff-levels eco-top eco eco-check eco-bench release views clean \
+        signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco
 
 help:
@@ -46,6 +53,9 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+eco-model-test: eco-source
+	cd build/eco/src && $(PYTHON) model/test_model.py
 
 model:
 	murphi/run.sh
@@ -130,15 +140,15 @@ early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
 	    --out build/signoff/isar_echo.early -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-ci-signoff:
-	for level in $(LEVELS); do \
+ci-signoff: eco-source
+	for level in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	        --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
 	done
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-CI_STAGES := tools-check model-test partition-test gate-check gate-mutants ci-signoff ci-layout
+CI_STAGES := tools-check model-test eco-model-test partition-test gate-check gate-mutants ci-signoff ci-layout
 
 # Make reaches this recipe only when every stage has passed.
 ci: $(CI_STAGES)
@@ -169,6 +179,31 @@ eco-top:
 	$(MAKE) --no-print-directory eco-isar_echo
 
 # RELEASE 1.1 ECO
+# The patches apply to a copy of the 1.0 sources. The registers whose next
+# state the patch changes are found by function, and their cones from the
+# patched netlist become the edits of the routed 1.0 top.
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  build/isar_target/abstract/isar_target_slow.lib
+
+eco-source: $(ECO_SOURCE)/.done
+
+$(ECO_SOURCE)/.done: $(wildcard eco/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
+	scripts/eco_source.sh $(ECO_SOURCE)
+	touch $@
+
+$(ECO_DIR)/changed.txt: $(ECO_SOURCE)/.done scripts/eco_registers.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) \
+	    --old rtl/isar_pkg.sv rtl/$(ECO_MODULE).sv --new $(ECO_SOURCE)/rtl/isar_pkg.sv $(ECO_SOURCE)/rtl/$(ECO_MODULE).sv \
+	    --out $@
+
+$(ECO_DIR)/edits.tcl: $(ECO_SYNTH) $(ECO_DIR)/changed.txt build/isar_echo/final.def scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SYNTH) --start build/isar_echo/final.v --top isar_echo \
+	    --changed $(ECO_DIR)/changed.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-twin sg13g2_dfrbp_1=sg13g2_sdfrbp_1 \
+	    --tcl $@ --report $(ECO_DIR)/cones.txt
+
 eco: eco-functional
 	$(MAKE) --no-print-directory eco-check
 
