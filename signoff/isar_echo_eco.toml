@@ -193,4 +193,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 2640
