@@ -128,16 +128,19 @@ The ECO stage works on the routed 1.0 top after its hold ECO:
 
 1. Synthesis of the patched RTL, with the settings of the 1.0 top.
 2. The registers whose next-state function differs between the 1.0 and
-   the patched netlists, and the new registers, are found by name and
-   function. Their fan-in cones, from the patched netlist, replace the old
-   cones in the database; registers keep their names and gates that feed
-   nothing any more are removed.
-3. The new flip-flops become scan flip-flops and join the top core chain
-   whose flops lie nearest the intake. The chain lengths, the scan flush and
+   the patched intake, with every register output free, and the new
+   registers are found by name and function. Their fan-in cones, from the
+   patched netlist, replace the old cones in the database. Registers keep
+   their names, a cone gate that the 1.0 layout already has is taken from
+   it, and gates that feed nothing any more are removed.
+3. New cells go into free rows near the intake with every other cell
+   fixed. The new flip-flops hang on new clock leaves at the depth of the
+   intake's registers, become scan flip-flops and join the top core chain
+   of the nearest changed register. The chain lengths, the scan flush and
    the integration notes follow.
-4. New cells go into free rows near the intake with every other cell
-   fixed, then incremental routing, timing repair of the new cells' paths,
-   antenna repair and fill.
+4. Slew, load and setup of the new cells' paths are repaired with every
+   start cell held, then the changed nets are routed incrementally, with
+   the antenna check and fill.
 5. The final database, DEF, GDS, netlist and parasitics are written under
    their own build folder, and the hand-off views of the top come from them.
 
