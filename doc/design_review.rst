@@ -5,7 +5,10 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Each row below is a
 failing case that the review showed, with the fix that went into the plan
 and the run that covers it. Rows 2.1 to 2.5 come from a second review of the
-plan, and rows 3.1 to 3.5 from a reading of the signed-off design. Bench runs and scripts are those listed in plan.rst (Verification).
+plan, rows 3.1 to 3.5 from a reading of the signed-off design, and rows 11.1
+to 11.15 from the review of the release 1.1 change (change_1.1.rst), which
+read only that plan, interface.rst and plan.rst before the RTL patch was
+written. Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
 been run yet, or do not pass yet.
@@ -190,3 +193,124 @@ been run yet, or do not pass yet.
      - plan.rst gives one planned size a level, from the first synthesis at
        N = 32.
      - none needed (document)
+   * - 11.1
+     - The spacing boundary: the plan's "fewer than 512 cycles" and
+       plan.rst's "taken from cycle 512" read differently for a descriptor
+       first at the head in the last cycle before the next take.
+     - serious
+     - interface.rst gives the rule in edges: held before the 512th rising
+       edge of ``core_clk`` after the edge that took the previous descriptor.
+     - ``two_targets``: descriptors 270 link cycles apart (4 core cycles
+       before the edge) count, 275 (5 after) do not
+   * - 11.2
+     - From the ports a descriptor's arrival at the head is known to one
+       cycle only, so a descriptor near the end of a cause can go either way.
+     - serious
+     - interface.rst leaves the count unspecified within two core cycles of a
+       cause's end. The model carries error bounds on every time, and a read
+       of 0x05 after an undecided descriptor is refused by the case
+       generator.
+     - model self-test (``test_late_count``, a read after a descriptor 272
+       link cycles out raises an error); all 35 reads of 0x05 in the cases
+       are exact
+   * - 11.3
+     - The end of the window zeroing was given as no cycle, and the first
+       descriptor after a core reset is nearly always held.
+     - serious
+     - interface.rst: a descriptor that reaches the head before
+       ``STATUS.ready`` is 1 is counted. The cases read the count only where
+       the model decides it.
+     - ``core_reset``: a descriptor right after the reset counts (read 2)
+   * - 11.4
+     - A wait for credit alone can't be shown at the top's ports, because it
+       always lies inside the spacing wait.
+     - minor
+     - interface.rst says so. Credit is tested together with spacing.
+     - ``behind``: a descriptor behind twelve one-sample grid writes reads 1;
+       a credit-only hold is not tested
+   * - 11.5
+     - The reply-space threshold was not given in port terms.
+     - serious
+     - interface.rst: with ``reply_ready`` low the intake holds every header
+       once five replies are unanswered, and the "descriptor that must wait"
+       row lists reply space.
+     - ``framing``: behind four unanswered replies a descriptor is not
+       counted, behind five it is
+   * - 11.6
+     - Whether a malformed descriptor waits for the spacing, the windows or
+       credit was not stated, and it decides the count of the descriptor
+       behind it.
+     - serious
+     - interface.rst: a malformed descriptor is answered as soon as there is
+       reply space and is never counted.
+     - ``framing``: a length-1 descriptor right after a take is answered at
+       once and the descriptor behind it counts
+   * - 11.7
+     - A grid sample that looks like a descriptor can wait at the head for
+       credit inside a packet.
+     - minor
+     - The rule already counts only the next header. interface.rst names the
+       case.
+     - ``behind``: the ninth descriptor-like sample waits for credit and is
+       not counted
+   * - 11.8
+     - The read's timing was stated as an internal cycle, not as a port rule.
+     - minor
+     - interface.rst: a read of 0x05 returns the held descriptors ahead of it
+       in link order.
+     - ``two_targets``: a read right behind a held descriptor includes it
+   * - 11.9
+     - A link reset that starts in a descriptor's first held cycle races the
+       count, which could change several bits at once.
+     - serious
+     - The count steps from a registered step flop on core reset only, as
+       ``PULSE_COUNT`` and ``ERROR_COUNT`` do, so such a reset changes the
+       count by one at most (interface.rst).
+     - by construction (RTL patch); the reset race itself is not simulated,
+       and the crossing check does not judge reset-domain crossings
+   * - 11.10
+     - The values of the first reads after each reset, and what a cut
+       descriptor does, were not given.
+     - minor
+     - interface.rst gives them: link reset alone keeps the count, a held
+       descriptor cut off stays counted, core reset clears it.
+     - ``link_reset`` (0, then 2 after the cut), ``reply_stall`` (1 after a
+       link reset, 0 after a core reset), ``short_reset`` (0)
+   * - 11.11
+     - No listed run reached the 16-bit wrap.
+     - serious
+     - The testbench gained a repeat operation, and a loop of held
+       descriptors cut by link resets walks the count to the wrap.
+     - ``link_reset``: reads of 0xFFFE, 0xFFFF and 0x0000 with bits [31:16]
+       at 0
+   * - 11.12
+     - A single read of 0x06 would miss a partial address decode, and 0x05
+       without ``link_last`` now gives code 3.
+     - serious
+     - interface.rst: word 1 bits [31:8] are ignored, and the one change in
+       the replies is stated; the release notes repeat it.
+     - ``framing``: 0x06, 0x07, 0x0D, 0x85 and 0xFF give code 4, 0x0000_0105
+       reads the count, 0x05 without ``link_last`` gives code 3, a read of
+       length 2 gives code 4
+   * - 11.13
+     - A descriptor delayed behind other packets is late but not counted.
+     - minor
+     - interface.rst: only cycles at the head as the next header count.
+     - ``framing``: with the reply FIFO full, a descriptor behind a waiting
+       malformed descriptor and a 64-sample grid write is taken at once and
+       not counted
+   * - 11.14
+     - interface.rst, which the testbench is written from, still called 0x05
+       undefined.
+     - serious
+     - interface.rst has the register, its rule, cause table, reset values
+       and the reply change, marked as added in release 1.1.
+     - none needed (document); the testbench patch was written from it
+   * - 11.15
+     - After a scan shift the count is undefined, and the chosen chain must
+       stay within 800 flops.
+     - minor
+     - interface.rst states the first. The new flops join chain 24, which
+       grows from 547 to 565 flops.
+     - floorplan and scan check and scan flush on the ECO layout
+       (runs/eco_1.1.rst); the count after a shift is not simulated
