@@ -14,6 +14,21 @@ isar_echo,setup_slack_ns,0.628684
 isar_echo,synth_cells,24513
 isar_echo,timed_endpoints,20498
 isar_echo,wire_length_um,1.88378e+06
+isar_echo-eco,bench_echo_latency_cycles,1024
+isar_echo-eco,bench_pulse_cycles,512
+isar_echo-eco,cell_area_um2,532412
+isar_echo-eco,core_area_um2,1.15915e+07
+isar_echo-eco,die_area_um2,1.17109e+07
+isar_echo-eco,excepted_endpoints,884
+isar_echo-eco,exceptions,20
+isar_echo-eco,hold_slack_ns,0.061365
+isar_echo-eco,max_delays_ns,8
+isar_echo-eco,period_ns,8.51
+isar_echo-eco,power_mw,68.508
+isar_echo-eco,setup_slack_ns,0.558312
+isar_echo-eco,synth_cells,24688
+isar_echo-eco,timed_endpoints,20606
+isar_echo-eco,wire_length_um,1.97546e+06
 isar_target,bench_echo_latency_cycles,1024
 isar_target,bench_pulse_cycles,512
 isar_target,cell_area_um2,336001
