@@ -2,6 +2,7 @@ ISAR echo generator integration notes
 =====================================
 
 .. |run| replace:: release 1.0 run of dfc3ccf
+.. |run11| replace:: release 1.1 run of d4899df
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
@@ -14,12 +15,55 @@ clocks, and runs at a line length of 32 points. The function, clocks and
 floorplan are specified in plan.rst, and the ports, packets and registers in
 interface.rst.
 
-Every measured figure in these notes comes from the |run|, ``make
-release`` on a clean clone of that commit, which rebuilt both levels to GDS,
+Release 1.1 changes the top by a functional ECO (see Release 1.1 below),
+and the top's views come from the ECO database. Figures of the ECO come
+from the |run11|. Every other measured figure in these notes comes from the
+|run|, ``make release`` on a clean clone of that commit, which rebuilt both levels to GDS,
 ran the top's hold ECO and gave SIGNOFF PASS at both levels under the
 release bars (runs/release_1.0.rst). Its final DEF files and recorded
 figures are the same as those of the earlier release runs of 22b93b5 and
 671f8dd. Each table names the run that its figures come from.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``LATE_COUNT`` at register address 0x05 (interface.rst,
+Late descriptors). It went into the routed 1.0 top as a functional ECO
+(runs/eco_1.1.rst), and ``make views`` takes the top's views from the ECO
+database. The partitions, the macros, the pins, the outline, the power grid
+and the port budgets are those of 1.0, and so are the partition's views.
+
+=========================================  ==================  ==================
+figure                                     1.0 top             1.1 top (ECO)
+=========================================  ==================  ==================
+setup slack, func, slow                    +0.629 ns           +0.558 ns
+hold slack, worst (shift, fast)            +0.056 ns           +0.061 ns
+hold slack, func, fast                     +0.067 ns           +0.068 ns
+clock skew / port skew, slow               0.161 / 0.082 ns    0.159 / 0.076 ns
+clock latency, slow                        3.068 ns            3.074 ns
+placed cells / logic cells                 30,614 / 23,268     31,409 / 23,488
+cell area                                  523,692 um2         532,412 um2
+wire length                                1,883,780 um        1,975,458 um
+power at the workload (typical, estimate)  68.3 mW             68.5 mW
+static IR drop                             0.060%              0.060%
+scan flops (whole block)                   15,439              15,457
+=========================================  ==================  ==================
+
+The 18 new flops (``u_intake.late_count``, ``late_step`` and
+``late_counted``) are clocked by three new leaf buffers on a new branch of
+the core clock tree, a copy of ``clkbuf_21_5__f_core_clk`` on
+``clknet_20_3_0_core_clk``, at the depth of the intake's other registers.
+They join scan chain 24 just ahead of ``u_intake.error_seen``. A read of
+0x05 without ``link_last`` on word 1 now gives code 3, where 1.0 gave code 4.
+
+The 1.0 columns come from the |run| and the 1.1 column from the |run11|,
+``make signoff`` on a clean clone of that commit, which rebuilt both 1.0
+levels (final DEF files byte-equal to 1.0's), ran the ECO and gave SIGNOFF
+PASS for ``isar_target``, ``isar_echo`` and ``isar_echo-eco``. The
+insertion delays and port budgets below (Clocks and resets, Port timing
+budgets) are those of 1.0. The ECO moved the core clock's mean arrival by
+6 ps at the slow corner, and the ECO's sign-off passed the same port
+budgets.
 
 Hand-off views
 --------------
@@ -40,7 +84,7 @@ view that cannot be built fails the target, and views are never committed.
    * - ``LEVEL.odb``
      - final database of the level: the partition after routing and filler
        cells, the top after its hold ECO (``make eco-top``, 5 hold buffers
-       in the |run|)
+       in the |run|) and the functional ECO of release 1.1 (``make eco``)
    * - ``LEVEL.gds``
      - layout, the flow's merge of the final database with the kit's cell
        and SRAM layouts, and at the top also with ``isar_target.gds``
@@ -572,7 +616,7 @@ The block has full scan in 32 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. The pin table above gives the pins,
 with each partition's chains below that partition and the top's own just
 east of the clock and reset pins. The lengths are those that the scan flush traced in
-the final netlists of the |run|.
+the final netlists of the |run11|.
 
 ========  ======================================  ==========  =====================
 bits      chains                                  clock in    flops a chain
@@ -582,13 +626,13 @@ bits      chains                                  clock in    flops a chain
 6 to 11   6 in ``u_target1``                      core_clk    457, bit 11 458
 12 to 17  6 in ``u_target2``                      core_clk    457, bit 17 458
 18 to 23  6 in ``u_target3``                      core_clk    457, bit 23 458
-24 to 30  7 in the top's core logic               core_clk    547 (24 to 27),
-                                                              548 (28 to 30)
+24 to 30  7 in the top's core logic               core_clk    565 (24), 547 (25 to
+                                                              27), 548 (28 to 30)
 31        1 in the top's link side                link_clk    635
 ========  ======================================  ==========  =====================
 
-All 15,439 scan flops of the block lie on these chains (2,743 in each
-partition), and no plain flop is left. A chain holds at most 800 flops,
+All 15,457 scan flops of the block lie on these chains (2,743 in each
+partition), and no plain flop is left. Release 1.1 added 18 to chain 24. A chain holds at most 800 flops,
 never mixes clock domains and never ends on a synchronizer's first stage.
 The scan flush checks the first two rules on the final netlists and the
 floorplan check the third on the placed layouts. The flow stitches each
@@ -631,11 +675,12 @@ README.md (Status) says what is signed off. The items below are open or
 were not run, and none is judged by the sign-off.
 
 - The kit's extra DRC rules, which the release bars leave out for designs
-  of over 10,000 cells, ran in runs of their own on the same layouts
-  (runs/drc_extra_rules.rst).
-  The partition's run passed with no marker in 862 rules. The top's had
-  found no marker in 681 of its 862 rules when this release was recorded,
-  and its two longest groups (extra 0 and extra 4) were still running.
+  of over 10,000 cells, ran in runs of their own on the 1.0 layouts
+  (runs/drc_extra_rules.rst). The partition's run passed with no marker in
+  862 rules. Two runs of the top found no marker in the 681 rules of its
+  seven shorter groups, and in neither had the two longest groups (extra 0
+  and extra 4) ended when the records were written. The extra rules were
+  not run on the ECO layout of release 1.1.
 - The GDS holds no metal fill, because the flow's fill step passes the
   routed database through unchanged, so the chip's fill and density check
   must cover the block's area. The kit's density rules were not run.

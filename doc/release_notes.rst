@@ -1,6 +1,87 @@
 Release notes
 =============
 
+1.1
+---
+
+Release 1.1 adds one read register to the top, ``LATE_COUNT`` at address
+0x05, as a functional ECO on the released 1.0 database of ``isar_echo``. It
+is commit e58d2f3, tagged ``v1.1``. The partition, every macro, the
+pins, the outline and the power grid are those of 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- ``LATE_COUNT`` [15:0] counts the descriptors held at the head of the link
+  FIFO since core reset (interface.rst, Late descriptors). A read of 0x05
+  returns read data, and every address above 0x05 still gives code 4.
+- One reply changes beyond that: a read of 0x05 without ``link_last`` on
+  word 1 now gives code 3 (long), where 1.0 gave code 4 for an undefined
+  address.
+- The hand-off views of the top (``build/views/isar_echo``) come from the
+  ECO database. The partition's views are those of 1.0.
+- The new flops are on scan chain 24, which grows from 547 to 565 flops.
+  Every other chain keeps its length.
+
+The 1.0 RTL and layout scripts are unchanged, and ``make`` still rebuilds
+both 1.0 databases with final DEF files equal to 1.0's byte for byte. The
+change lives in eco/ as patches of the intake RTL, the testbench, the model
+and the cases, which the build applies to a copy under ``build/eco/``
+(change_1.1.rst).
+
+The ECO
+~~~~~~~
+
+The ECO changes 35 registers' cones and adds 18 registers. Their cones, 895
+gates from the patched netlist with 61 more taken from the 1.0 layout, give
+a patch of 913 cells. The ECO stage added 952 cells in all, removed 157
+start gates that fed only the old cones, moved and resized no start cell,
+and routed 1,748 nets again (runs/eco_1.1.rst). Its sign-off configuration,
+``isar_echo-eco``, compares the layout with the 1.0 database under
+``[frozen]`` (ports, pins, pin order, outline, placement) and bounds the
+cells added, the cells moved and the nets rerouted as goals.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean clone of d4899df rebuilt both 1.0 levels (final
+DEF files byte-equal to 1.0's), ran the ECO and judged all three
+configurations. ``make release`` on a clean clone of e58d2f3, which adds
+only the record of ``isar_echo-eco`` that the first run wrote, did the same
+under ``--release`` against that record (runs/release_1.1.rst).
+
+==================  ==========================  ================================
+configuration       make signoff (d4899df)      make release (e58d2f3)
+==================  ==========================  ================================
+``isar_target``     SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
+``isar_echo``       SIGNOFF PASS, 30 checks     running
+``isar_echo-eco``   SIGNOFF PASS, 31 checks     running
+own checks          all twelve pass             running
+views               11 files a level            running
+==================  ==========================  ================================
+
+The ECO's setup slack at the slow corner is +0.558 ns (1.0: +0.629 ns) and
+its hold slack +0.061 ns (1.0: +0.056 ns). Clock skew is 0.159 ns (1.0:
+0.161 ns), and power at the workload 68.5 mW (1.0: 68.3 mW, typical
+corner, an estimate).
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules at the top: a second run from a session's start on the rebuilt 1.0 layout finished seven of nine groups (681 of 862 rules) with no marker, and extra 0 and extra 4 had not ended after more than four hours (runs/drc_extra_rules.rst).
+- The kit's extra DRC rules were not run on the ECO layout. The ECO
+  changes only standard cells and their wiring in the rows around the
+  intake, with the same cells, rules and router as 1.0.
+- The RTL patch changes no port, and the count's timing is tested only at
+  the ports and in zero-delay simulation. Whether a descriptor within two
+  core cycles of a cause's end is counted is not specified, a link reset in
+  a descriptor's first held cycle is not simulated, and a hold for credit
+  alone can't be made at the ports.
+- The 1.0 open items stand: density rules not run (no metal fill), five
+  mutation survivors a level within the bars, a few hundred compare points
+  of the rtl check on random cycles (308 at the ECO), and the top's Liberty
+  views without the crossings' exceptions.
+
 1.0
 ---
 

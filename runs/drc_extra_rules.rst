@@ -78,6 +78,47 @@ release run of dfc3ccf (runs/release_1.0.rst) ran beside it, because the
 extra rules at the top take longer than the time between those runs
 allowed.
 
+Top, second run
+---------------
+
+The second run of the top started at 00:50 on 22 December as the first
+run of a session, on the 1.0 top layout that ``make`` had rebuilt from a
+clean clone of dfc3ccf (its DEF byte-equal to the release's, sha256
+b3db9e4c...). It was started as::
+
+    signoff run signoff/isar_echo_extra.toml --only drc --out build/signoff/isar_echo_extra -j 10
+
+The check read the layout until 00:58 and then ran the groups, at most four
+at a time whatever the thread count, each extra group flat on one thread.
+
+==========  ======  =======  ==========  ==========  ===============
+group       rules   markers  start       end         time
+==========  ======  =======  ==========  ==========  ===============
+extra 2     1       0        00:58:54    01:18:54    1,200 s
+extra 3     1       0        01:18:55    01:37:49    1,134 s
+extra 5     88      0        01:37:50    01:46:17    507 s
+extra 1     1       0        00:58:54    01:55:50    3,416 s
+wells       9       0        01:46:18    02:16:24    1,806 s
+front       41      0        01:55:51    02:06:33    642 s
+back        540     0        02:06:35    02:14:56    501 s
+extra 0     179     -        00:58:54    running     past 4 h
+extra 4     2       -        00:58:54    running     past 4 h
+==========  ======  =======  ==========  ==========  ===============
+
+The seven finished groups, 681 of the 862 rules, found no marker, as in the
+first run. Extra 0 and extra 4 were still running at 05:08, each flat on one thread
+for more than four hours, when this record was last updated.
+
+What shared the machine, all of it for release 1.1: one layout run of four
+threads at a time (the ECO trials, about a minute each), ``signoff run
+--only`` runs of four to six threads on the ECO layout (timing, logic
+checks, bench and mutants, decks), the release 1.1 testbench work of two
+threads, a rebuild of both 1.0 levels from 01:49 to 01:54, and from 03:06
+``make signoff`` of release 1.1 on eight cores, followed by ``make
+release``. From 03:10 to 03:23 a second sign-off run of the ECO layout ran
+too, until the kernel's out-of-memory killer ended it; the extra-rules run
+was not touched.
+
 Because no group at either level has found a marker, no flow script was
 changed for the extra rules, and signoff/pending has no row for them. The
 release configuration keeps them off, as the release bars do for designs of

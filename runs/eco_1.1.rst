@@ -7,9 +7,11 @@ a functional ECO on the routed 1.0 database after its hold ECO
 copy of the sources, synthesis of the patched RTL with the 1.0 settings, the
 search for changed registers, the cone edits, and the ECO stage
 (flow/common/functional_eco.tcl) in a flow variant of its own. The figures
-below come from the |trial| unless a line names another run.
+below come from the |run11| unless a line names another run. Its ECO layout
+is byte-equal to that of the last trial on eight threads (DEF sha256
+ca3c0ac7...), and its rebuilt 1.0 top to release 1.0's (b3db9e4c...).
 
-.. |trial| replace:: ECO trial on the 1.0 layout of dfc3ccf (third trial, commit 8e1e60f)
+.. |run11| replace:: release 1.1 run of d4899df (``make signoff`` on a clean clone)
 
 The patch
 ---------
@@ -86,18 +88,29 @@ flops, under the limit of 800, and keeps its clock and its last flop. Their
 scan enables come from the enable net of ``error_seen`` through three
 buffers.
 
-Sign-off of the trial
----------------------
+Sign-off
+--------
 
-``signoff run signoff/isar_echo_eco.toml`` with ``--only`` on the trial's
-layout passed every check that it ran: lock, design, size, structure,
-equiv, crossings, frozen, rtl, placement, grid, macros, corners,
-constrained, exceptions, sdc, levels, parasitics, slack, clocks,
-electrical, routing and antenna. The bench, coverage, mutants, power and
-the decks ran in the full runs below.
+In the |run11| the ECO's configuration gave SIGNOFF PASS with 31 checks
+(rebuilt, faults and record not applicable, the record written for the
+first time)::
+
+    PASS  equiv        6 of 6 items passed, 42 s
+    PASS  frozen       6 of 6 items passed, 305 s
+            note: placement: frozen.except allows 157 changes
+    PASS  rtl          7 of 7 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 852 s
+    PASS  drc          3 of 3 items passed, 2690 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS isar_echo-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The mutation run left the five survivors of 1.0, none in the intake. The
+release 1.1 tests killed all 21 single-token mutants of the patch's lines
+that were made for them, one only after ``short_reset`` gained core resets
+with no clock edge inside at cycles 3 to 7 of a pulse.
 
 =============================  ==========  ==========
-figure                         1.0         ECO trial
+figure                         1.0         ECO
 =============================  ==========  ==========
 setup slack (func, slow)       0.629 ns    0.558 ns
 hold slack (worst)             0.056 ns    0.061 ns
@@ -105,14 +118,14 @@ cells added                                952
 cells removed                              157
 cells moved or resized                     0
 nets rerouted                              2,138
-rtl check, random compare      305         308
+rtl check, random compare      218         308
 =============================  ==========  ==========
 
 Goals
 ~~~~~
 
 - ``cells_added`` at most 1,826, twice the patch's synthesized count (913).
-  The trial added 952: the patch, 8 fanout buffers, 4 clock buffers, 3
+  The ECO added 952: the patch, 8 fanout buffers, 4 clock buffers, 3
   scan-enable buffers and 24 repair buffers.
 - ``cells_moved`` at most 0. Every start cell stays where it was.
 - ``nets_rerouted`` at most 2,640. The first trial, before the repair and
@@ -124,7 +137,8 @@ Goals
 Own checks on the ECO layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan and scan check, the scan flush (32 chains) and the four-state
-check (patched RTL and ECO netlist) passed on the trial. ``make eco-check``
+The floorplan and scan check, the scan flush (32 chains), the four-state
+check (patched RTL and ECO netlist) and flat timing passed on the trial
+layout, which is byte-equal to the final one. In the |run11| all five own checks of the ECO layout passed again, flat timing among them. ``make eco-check``
 compares the removed cells with the configuration's ``frozen.except`` list
 and failed as it should on a list with three names and one foreign name.

@@ -207,3 +207,45 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 in 681 of 862 rules
      - -
      - drc_extra_rules.rst
+   * - release 1.1 ECO trials (8e1e60f and later, on the 1.0 layout)
+     - isar_echo-eco
+     - functional ECO routed; first trial missed setup by 1.83 ns and left
+       43 nets with partial parasitics (unescaped names), both mended
+     - +0.558
+     - 0
+     - +0.061
+     - 0 after rerouting
+     - 0 (drc, lvs)
+     - 532,412 cells
+     - eco_1.1.rst
+   * - release 1.1, make signoff (d4899df)
+     - all three
+     - SIGNOFF PASS for isar_target, isar_echo and isar_echo-eco, twelve own
+       checks pass, views
+     - +0.093 / +0.629 / +0.558
+     - 0
+     - +0.064 / +0.056 / +0.061
+     - -
+     - 0 (DRC and router)
+     - as above
+     - release_1.1.rst
+   * - release 1.1, make release (e58d2f3)
+     - all three
+     - running; isar_target SIGNOFF PASS under --release
+     - +0.093 / +0.629 / +0.558
+     - 0
+     - +0.064 / +0.056 / +0.061
+     - -
+     - 0 (DRC and router)
+     - as above
+     - release_1.1.rst
+   * - extra DRC rules, top, second run (1.0 layout rebuilt from dfc3ccf)
+     - isar_echo
+     - drc with the kit's extra rules, 7 of 9 groups finished, extra 0 and 4 running
+     - -
+     - -
+     - -
+     - -
+     - 0 in 681 of 862 rules
+     - -
+     - drc_extra_rules.rst
