@@ -40,7 +40,7 @@ setup slack, func, slow                    +0.629 ns           +0.558 ns
 hold slack, worst (shift, fast)            +0.056 ns           +0.061 ns
 hold slack, func, fast                     +0.067 ns           +0.068 ns
 clock skew / port skew, slow               0.161 / 0.082 ns    0.159 / 0.076 ns
-clock latency, slow                        3.068 ns            3.074 ns
+clock latency (latest mean arrival), slow  3.068 ns            3.074 ns
 placed cells / logic cells                 30,614 / 23,268     31,409 / 23,488
 cell area                                  523,692 um2         532,412 um2
 wire length                                1,883,780 um        1,975,458 um
@@ -61,9 +61,10 @@ The 1.0 columns come from the |run| and the 1.1 column from the |run11|,
 levels (final DEF files byte-equal to 1.0's), ran the ECO and gave SIGNOFF
 PASS for ``isar_target``, ``isar_echo`` and ``isar_echo-eco``. The
 insertion delays and port budgets below (Clocks and resets, Port timing
-budgets) are those of 1.0. The ECO moved the core clock's mean arrival by
-6 ps at the slow corner, and the ECO's sign-off passed the same port
-budgets.
+budgets) are those of 1.0. At the slow corner the ECO moved the mean clock
+arrival by 3 ps on ``core_clk`` (2.999 to 3.002 ns) and by 6 ps on
+``link_clk`` (3.068 to 3.074 ns), and the ECO's sign-off passed the same
+port budgets.
 
 Hand-off views
 --------------
