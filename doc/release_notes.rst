@@ -54,7 +54,7 @@ under ``--release`` against that record (runs/release_1.1.rst).
 configuration       make signoff (d4899df)      make release (e58d2f3)
 ==================  ==========================  ================================
 ``isar_target``     SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
-``isar_echo``       SIGNOFF PASS, 30 checks     running
+``isar_echo``       SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
 ``isar_echo-eco``   SIGNOFF PASS, 31 checks     running
 own checks          all twelve pass             running
 views               11 files a level            running
@@ -68,7 +68,7 @@ corner, an estimate).
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The kit's extra DRC rules at the top: a second run from a session's start on the rebuilt 1.0 layout finished seven of nine groups (681 of 862 rules) with no marker, and extra 0 and extra 4 had not ended after more than four hours (runs/drc_extra_rules.rst).
+- The kit's extra DRC rules at the top: a second run from a session's start on the rebuilt 1.0 layout finished seven of nine groups (681 of 862 rules) with no marker, and extra 0 and extra 4 had not ended after more than five hours (runs/drc_extra_rules.rst).
 - The kit's extra DRC rules were not run on the ECO layout. The ECO
   changes only standard cells and their wiring in the rows around the
   intake, with the same cells, rules and router as 1.0.

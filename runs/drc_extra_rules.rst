@@ -101,13 +101,13 @@ extra 1     1       0        00:58:54    01:55:50    3,416 s
 wells       9       0        01:46:18    02:16:24    1,806 s
 front       41      0        01:55:51    02:06:33    642 s
 back        540     0        02:06:35    02:14:56    501 s
-extra 0     179     -        00:58:54    running     past 4 h
-extra 4     2       -        00:58:54    running     past 4 h
+extra 0     179     -        00:58:54    running     past 5 h
+extra 4     2       -        00:58:54    running     past 5 h
 ==========  ======  =======  ==========  ==========  ===============
 
 The seven finished groups, 681 of the 862 rules, found no marker, as in the
-first run. Extra 0 and extra 4 were still running at 05:08, each flat on one thread
-for more than four hours, when this record was last updated.
+first run. Extra 0 and extra 4 were still running at 06:18, each flat on one thread
+for more than five hours, when this record was last updated.
 
 What shared the machine, all of it for release 1.1: one layout run of four
 threads at a time (the ECO trials, about a minute each), ``signoff run

@@ -75,7 +75,16 @@ run was not touched.
 make release of e58d2f3
 -----------------------
 
-The run started at 04:49 with ``SIGNOFF_CORES=12`` and was still running when this record was committed. ``isar_target`` gave SIGNOFF PASS under ``--release`` with 30 checks, the record compared.
+The run started at 04:49 with ``SIGNOFF_CORES=12``. Under ``--release``
+each figure is compared with runs/signoff.csv. The first two levels passed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS isar_target: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo: 31 passed; not applicable: frozen, rebuilt, faults
+
+``isar_echo-eco`` was at its DRC check at 06:20, when this record was committed.
 
 CI trial
 --------

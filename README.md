@@ -47,7 +47,7 @@ layout.
 | flat timing, both levels | slack >= 0 | ECO top with partitions: setup +0.093 ns, hold +0.051 ns; boundary paths +0.890 ns setup, +0.173 ns hold | own check, runs/release_1.1.rst |
 | withdrawn 512x64 | in no netlist, DEF or GDS | none found | scripts/check_no_512x64.sh |
 | DRC, LVS, antennas | clean, no waiver | 0 violations at both levels and on the ECO layout (kit's main rules) | sign-off drc, lvs, antenna |
-| kit's extra DRC rules | clean | partition 0 markers in 862 rules; top (1.0 layout) 0 markers in 681 of 862 rules, two groups unfinished after more than four hours; not run on the ECO layout | runs/drc_extra_rules.rst |
+| kit's extra DRC rules | clean | partition 0 markers in 862 rules; top (1.0 layout) 0 markers in 681 of 862 rules, two groups unfinished after more than five hours; not run on the ECO layout | runs/drc_extra_rules.rst |
 | power | - | partition 11.3 mW, top 68.5 mW with the four partitions (1.0: 68.3 mW), at the workload (typical corner, an estimate) | sign-off power |
 | cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,872 logic cells over both levels after the ECO (buffers and ties aside), 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
 
@@ -59,7 +59,7 @@ clean clone of d4899df gave SIGNOFF PASS for `isar_target`, `isar_echo` and
 the ECO among them (the 512x64 search, the floorplan and scan checks, the
 scan flushes through all 32 chains, the four-state checks on the RTL and
 the netlists, the ECO's removed-cell list, and flat timing of both tops).
-`make release` on e58d2f3 was still running when this text was committed (runs/release_1.1.rst). The 1.0 RTL and layout scripts are unchanged, `make` still
+`make release` on a clean clone of e58d2f3 had given SIGNOFF PASS under the release bars for `isar_target` and `isar_echo`, and was judging `isar_echo-eco`, when this text was committed (runs/release_1.1.rst). The 1.0 RTL and layout scripts are unchanged, `make` still
 rebuilds both 1.0 databases byte-equal to release 1.0's, and the change
 lives in eco/ as patches that the build applies under build/eco/.
 
@@ -74,7 +74,7 @@ rows 11.1 to 11.15), the hand-off views of both levels, and flat timing.
 
 Open, and not judged by the sign-off run:
 
-- The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run from a session's start on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than four hours (runs/drc_extra_rules.rst). The partition's run passed with no marker.
+- The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run from a session's start on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than five hours (runs/drc_extra_rules.rst). The partition's run passed with no marker.
 - The kit's extra DRC rules were not run on the ECO layout of release 1.1.
 - The kit's density rules were not run, because the GDS holds no metal
   fill. The chip's fill and density check must cover the block.
