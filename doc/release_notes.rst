@@ -55,7 +55,7 @@ configuration       make signoff (d4899df)      make release (e58d2f3)
 ==================  ==========================  ================================
 ``isar_target``     SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
 ``isar_echo``       SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
-``isar_echo-eco``   SIGNOFF PASS, 31 checks     running
+``isar_echo-eco``   SIGNOFF PASS, 31 checks     SIGNOFF PASS, 32 checks
 own checks          all twelve pass             running
 views               11 files a level            running
 ==================  ==========================  ================================

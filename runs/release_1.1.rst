@@ -84,7 +84,17 @@ each figure is compared with runs/signoff.csv. The first two levels passed::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS isar_echo: 31 passed; not applicable: frozen, rebuilt, faults
 
-``isar_echo-eco`` was at its DRC check at 06:20, when this record was committed.
+The ECO's configuration passed under the release bars too, its figures
+compared with the record that make signoff of d4899df wrote::
+
+    PASS  frozen       6 of 6 items passed, 280 s
+    PASS  lvs          12 of 12 items passed, 1428 s
+    PASS  drc          3 of 3 items passed, 2758 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo-eco: 32 passed; not applicable: rebuilt, faults
+
+The own checks followed. The first six, those of the 1.0 levels, had passed at 06:40, when this record was committed, and the rest were running.
 
 CI trial
 --------

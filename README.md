@@ -59,7 +59,7 @@ clean clone of d4899df gave SIGNOFF PASS for `isar_target`, `isar_echo` and
 the ECO among them (the 512x64 search, the floorplan and scan checks, the
 scan flushes through all 32 chains, the four-state checks on the RTL and
 the netlists, the ECO's removed-cell list, and flat timing of both tops).
-`make release` on a clean clone of e58d2f3 had given SIGNOFF PASS under the release bars for `isar_target` and `isar_echo`, and was judging `isar_echo-eco`, when this text was committed (runs/release_1.1.rst). The 1.0 RTL and layout scripts are unchanged, `make` still
+`make release` on a clean clone of e58d2f3 gave SIGNOFF PASS under the release bars, records compared, for all three configurations (runs/release_1.1.rst). The 1.0 RTL and layout scripts are unchanged, `make` still
 rebuilds both 1.0 databases byte-equal to release 1.0's, and the change
 lives in eco/ as patches that the build applies under build/eco/.
 
