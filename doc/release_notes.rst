@@ -56,8 +56,8 @@ configuration       make signoff (d4899df)      make release (e58d2f3)
 ``isar_target``     SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
 ``isar_echo``       SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
 ``isar_echo-eco``   SIGNOFF PASS, 31 checks     SIGNOFF PASS, 32 checks
-own checks          all twelve pass             running
-views               11 files a level            running
+own checks          all twelve pass             all twelve pass
+views               11 files a level            11 files a level
 ==================  ==========================  ================================
 
 The ECO's setup slack at the slow corner is +0.558 ns (1.0: +0.629 ns) and

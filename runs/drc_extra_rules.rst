@@ -106,8 +106,9 @@ extra 4     2       -        00:58:54    running     past 5 h
 ==========  ======  =======  ==========  ==========  ===============
 
 The seven finished groups, 681 of the 862 rules, found no marker, as in the
-first run. Extra 0 and extra 4 were still running at 06:18, each flat on one thread
-for more than five hours, when this record was last updated.
+first run. Extra 0 and extra 4 were still running at 06:56, each flat on one thread
+for more than five hours, when this record was last updated. The release 1.1
+runs shared the machine with it to the end.
 
 What shared the machine, all of it for release 1.1: one layout run of four
 threads at a time (the ECO trials, about a minute each), ``signoff run

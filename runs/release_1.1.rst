@@ -94,7 +94,9 @@ compared with the record that make signoff of d4899df wrote::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS isar_echo-eco: 32 passed; not applicable: rebuilt, faults
 
-The own checks followed. The first six, those of the 1.0 levels, had passed at 06:40, when this record was committed, and the rest were running.
+All twelve own checks passed, and ``make views`` wrote the 11 view files of
+each level. The run ended with exit status 0 at 06:50, two hours after its
+start on 12 cores, beside the extra-rules DRC run.
 
 CI trial
 --------

@@ -231,7 +231,7 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - release_1.1.rst
    * - release 1.1, make release (e58d2f3)
      - all three
-     - SIGNOFF PASS for isar_target, isar_echo and isar_echo-eco under --release, record compared; own checks running at 06:40
+     - SIGNOFF PASS for isar_target, isar_echo and isar_echo-eco under --release, record compared; twelve own checks pass, views
      - +0.093 / +0.629 / +0.558
      - 0
      - +0.064 / +0.056 / +0.061
