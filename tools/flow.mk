@@ -64,7 +64,7 @@ LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
 LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl \
   flow/isar_echo/abstract.tcl
 LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl flow/common/functional_eco.tcl \
-  flow/common/view_netlist.tcl flow/common/view_sdc.tcl
+  flow/common/view_netlist.tcl flow/common/view_sdc.tcl flow/common/spare_cells.tcl
 LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
 LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
 
@@ -171,28 +171,8 @@ $(ABSTRACT_VIEWS) &: build/isar_target/final.odb flow/isar_target/abstract.tcl
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-# TOP VIEWS
-# The top's own LEF and Liberty for chip integration, from the release 1.1
-# ECO database, each corner in a session of its own.
-TOP_VIEW_SOURCE := build/isar_echo_eco
-TOP_VIEW_DIR := $(TOP_VIEW_SOURCE)/abstract
-TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
-  $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
-
-$(TOP_VIEWS) &: $(TOP_VIEW_SOURCE)/final.odb flow/isar_echo/abstract.tcl
-	mkdir -p $(TOP_VIEW_DIR)
-	for corner in $(ABSTRACT_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) \
-	  VIEW_DB=$(abspath $(TOP_VIEW_SOURCE)/final.odb) \
-	  VIEW_SPEF=$(abspath $(TOP_VIEW_SOURCE)/final.spef) \
-	  VIEW_SDC=$(abspath $(LAYOUT_SDC_isar_echo)) \
-	  $(call layout_flow,isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-	done
-
 .PHONY: abstract-isar_target abstract-isar_echo layout layout-final
 abstract-isar_target: $(ABSTRACT_VIEWS)
-abstract-isar_echo: $(TOP_VIEWS)
 layout: layout-isar_target layout-isar_echo
 layout-final: final-isar_target final-isar_echo
 
@@ -201,29 +181,28 @@ layout-final: final-isar_target final-isar_echo
 # final database, each in a layout session of its own.
 VIEW_MODES := func shift
 
-# $(2) is the folder of the level's final database.
+# $(2) is the folder of the level's final database, $(3) what its session
+# reads in place of the level's settings.
 define LEVEL_VIEWS
 .PHONY: views-$(1)
 views-$(1): $(2)/views/$(1)_power.v $(foreach m,$(VIEW_MODES),$(2)/views/$(1)_$(m).sdc)
 
 $(2)/views/$(1)_power.v: $(2)/final.odb flow/common/view_netlist.tcl
 	mkdir -p $(2)/views
-	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlist.tcl \
+	$(call layout_flow,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlist.tcl \
 	  RUN_LOG_NAME_STEM=view_netlist VIEW_DB=$(abspath $(2)/final.odb) \
 	  VIEW_NETLIST=$(abspath $$@.tmp)
 	mv $$@.tmp $$@
 
 $(2)/views/$(1)_%.sdc: $(2)/final.odb constraints/$(1)_%.sdc flow/common/view_sdc.tcl
 	mkdir -p $(2)/views
-	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl \
+	$(call layout_flow,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl \
 	  RUN_LOG_NAME_STEM=view_sdc_$$* VIEW_DB=$(abspath $(2)/final.odb) \
 	  VIEW_CORNER=slow VIEW_SPEF=$(abspath $(2)/final.spef) \
 	  VIEW_MODE_SDC=$(abspath constraints/$(1)_$$*.sdc) VIEW_SDC=$(abspath $$@.tmp)
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call LEVEL_VIEWS,isar_target,build/isar_target))
-$(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE)))
 
 # RELEASE 1.1 FUNCTIONAL ECO
 # The patch's cones are laid into the routed 1.0 top after its hold ECO, in
@@ -249,3 +228,91 @@ $(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl
 	cp $(ECO_DIR)/final.odb $@
 	$(call layout_picture,$(ECO_DIR)/final.def,$(ECO_DIR)/final.png,$(LAYOUT_LEFS_isar_echo))
 
+
+# RELEASE 1.2 SPARE CELLS
+# The plan script places each level's clusters on its released routed
+# database, and a flow variant of its own lays the spares in. The top's
+# variant reads the partition's 1.2 views and GDS, so it places the 1.2
+# partition four times.
+SPARE_PARTITION_DIR := build/isar_target_spares
+SPARE_PARTITION_VIEWS := $(SPARE_PARTITION_DIR)/abstract/isar_target.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(SPARE_PARTITION_DIR)/abstract/isar_target_$(corner).lib)
+SPARE_FLOW_isar_target :=
+SPARE_FLOW_isar_echo := ABSTRACT_DIR=$(abspath $(SPARE_PARTITION_DIR)/abstract) \
+  ADDITIONAL_GDS="$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(abspath $(LAYOUT_PLATFORM))/gds/$(sram).gds) $(abspath $(SPARE_PARTITION_DIR)/final.gds)"
+SPARE_INPUTS_isar_target :=
+SPARE_INPUTS_isar_echo := $(SPARE_PARTITION_VIEWS) $(SPARE_PARTITION_DIR)/final.gds
+SPARE_LEFS_isar_target = $(LAYOUT_LEFS_isar_target)
+SPARE_LEFS_isar_echo = $(filter-out %/isar_target.lef,$(LAYOUT_LEFS_isar_echo)) $(abspath $(SPARE_PARTITION_DIR))/abstract/isar_target.lef
+
+# $(1) level, $(2) folder of the start database, $(3) folder of the result
+define SPARE_LEVEL
+.PHONY: spares-$(1)
+spares-$(1): $(3)/final.def
+
+$(3)/clusters.tcl: $(2)/final.def scripts/spare_plan.py scripts/check_floorplan.py flow/$(1)/config.mk
+	mkdir -p $(3)
+	$(PYTHON) scripts/spare_plan.py --def $(2)/final.def --config flow/$(1)/config.mk \
+	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) --reach $(SPARE_PLAN_REACH_UM) --control-reach $(SPARE_PLAN_CONTROL_REACH_UM) \
+	  $(addprefix --control ,$(SPARE_CONTROL_$(1))) $(addprefix --group ,$(SPARE_GROUP_$(1))) --cluster-area $(SPARE_CLUSTER_AREA_UM2) \
+	  --flops $(SPARE_FLOPS) --flop-width $(SPARE_FLOP_WIDTH_UM) --margin $(SPARE_MARGIN_UM) --tcl $$@ --report $(3)/clusters.txt
+
+$(3)/final.odb $(3)/final.def $(3)/final.gds &: $(3)/clusters.tcl $(2)/final.odb flow/common/spare_cells.tcl $(SPARE_INPUTS_$(1))
+	mkdir -p $(3)/reports
+	$(call layout_flow,$(1)) FLOW_VARIANT=spares $(SPARE_FLOW_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_cells.tcl \
+	  RUN_LOG_NAME_STEM=6_0_spares SPARE_DB=$(abspath $(2)/final.odb) SPARE_SDC=$(abspath $(2)/final.sdc) \
+	  SPARE_CLUSTERS=$(abspath $(3)/clusters.tcl) SPARE_REPORT_DIR=$(abspath $(3)/reports) \
+	  SPARE_MAX_FANOUT=8 SPARE_BUFFER=sg13g2_buf_2 SPARE_LEAF_REACH=$(SPARE_LEAF_REACH_UM)
+	$(call layout_flow,$(1)) FLOW_VARIANT=spares $(SPARE_FLOW_$(1)) do-6_report do-gds
+	for view in odb def v spef sdc gds; do \
+	  cp $(call layout_results,$(1),spares)/6_final.$$$$view $(3)/final.$$$$view; \
+	done
+	cp $(call layout_logs,$(1),spares)/6_0_spares.log $(3)/spares.log
+	cp $(call layout_logs,$(1),spares)/6_report.log $(3)/final_report.log
+	$(call layout_picture,$(3)/final.def,$(3)/final.png,$(SPARE_LEFS_$(1)))
+endef
+
+$(eval $(call SPARE_LEVEL,isar_target,build/isar_target,$(SPARE_PARTITION_DIR)))
+$(eval $(call SPARE_LEVEL,isar_echo,build/isar_echo_eco,build/isar_echo_spares))
+
+# The partition's 1.2 views, each corner in a session of its own
+$(SPARE_PARTITION_VIEWS) &: $(SPARE_PARTITION_DIR)/final.odb flow/isar_target/abstract.tcl
+	mkdir -p $(SPARE_PARTITION_DIR)/abstract
+	for corner in $(ABSTRACT_CORNERS); do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(SPARE_PARTITION_DIR)/abstract) \
+	  ABSTRACT_DB=$(abspath $(SPARE_PARTITION_DIR)/final.odb) \
+	  ABSTRACT_SPEF=$(abspath $(SPARE_PARTITION_DIR)/final.spef) \
+	  ABSTRACT_SDC=$(abspath $(LAYOUT_SDC_isar_target)) \
+	  $(call layout_flow,isar_target) FLOW_VARIANT=spares run RUN_SCRIPT=$(CURDIR)/flow/isar_target/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: spares abstract-isar_target_spares
+abstract-isar_target_spares: $(SPARE_PARTITION_VIEWS)
+spares: spares-isar_target abstract-isar_target_spares spares-isar_echo
+
+# TOP VIEWS
+# The top's own LEF and Liberty for chip integration, from the release 1.2
+# database, each corner in a session of its own, with the partition's 1.2
+# views.
+TOP_VIEW_SOURCE := build/isar_echo_spares
+TOP_VIEW_DIR := $(TOP_VIEW_SOURCE)/abstract
+TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
+
+abstract-isar_echo: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(TOP_VIEW_SOURCE)/final.odb flow/isar_echo/abstract.tcl $(SPARE_PARTITION_VIEWS)
+	mkdir -p $(TOP_VIEW_DIR)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) \
+	  VIEW_DB=$(abspath $(TOP_VIEW_SOURCE)/final.odb) \
+	  VIEW_SPEF=$(abspath $(TOP_VIEW_SOURCE)/final.spef) \
+	  VIEW_SDC=$(abspath $(LAYOUT_SDC_isar_echo)) \
+	  $(call layout_flow,isar_echo) $(SPARE_FLOW_isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# The hand-off views of both levels come from their release 1.2 databases.
+$(eval $(call LEVEL_VIEWS,isar_target,$(SPARE_PARTITION_DIR),))
+$(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE),$(SPARE_FLOW_isar_echo)))
