@@ -6,8 +6,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := isar_target isar_echo
-# Sign-off configurations: both 1.0 levels and the release 1.1 ECO of the top
-CONFIGS := isar_target isar_echo isar_echo_eco
+# Sign-off configurations: both 1.0 levels, the release 1.1 ECO of the top
+# and the release 1.2 spares of both levels
+CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares
 
 # A checkout or copy gives every file a new date. Unchanged files get their
 # earlier dates back, so that a stage is redone only when an input's content
@@ -21,6 +22,26 @@ ECO_DIR := build/isar_echo_eco
 ECO_MODULE := isar_intake
 ECO_INSTANCE := u_intake
 
+# RELEASE 1.2
+# Spare clusters: the reach from a register to its cluster, half of it for
+# control logic, and one cluster's cell area (doc/change_1.2.rst)
+SPARE_REACH_UM := 300
+SPARE_CONTROL_REACH_UM := 150
+# The plan keeps 10 um in hand for legalization, which moves each cluster's
+# mean place from its planned centre.
+SPARE_PLAN_REACH_UM := 290
+SPARE_PLAN_CONTROL_REACH_UM := 140
+SPARE_CLUSTER_AREA_UM2 := 430
+SPARE_MARGIN_UM := 5
+SPARE_FLOPS := 2
+SPARE_FLOP_WIDTH_UM := 16.8
+SPARE_LEAF_REACH_UM := 100
+SPARE_CONTROL_isar_target := u_control u_cfg_receiver
+SPARE_CONTROL_isar_echo := u_intake u_datapath.u_sequencer u_datapath.u_window_manager
+# Registers of a planned fix (release 1.3) get a cluster of their own
+SPARE_GROUP_isar_target :=
+SPARE_GROUP_isar_echo := u_intake.late_
+
 include tools/tools.mk
 include tools/flow.mk
 
@@ -28,7 +49,8 @@ include tools/flow.mk
 .PHONY: help cases model-test model bench partition-test gate-check gate-mutants fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
-        check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco
+        check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
+        spare-reach check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -42,6 +64,7 @@ help:
 	@echo "make layout-final both levels to routed databases and GDS"
 	@echo "make eco          the release 1.1 ECO of the top on the routed 1.0 layout"
 	@echo "make eco-bench    the testbench's twelve runs on the patched RTL"
+	@echo "make spares       the release 1.2 spare cells of both levels on their released layouts"
 	@echo "make views        the hand-off views of each level under build/views"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
@@ -122,11 +145,55 @@ flat-timing-eco:
 	FLAT_OUT=build/owncheck/flat_eco scripts/flat_timing.sh build/isar_echo_eco/final.v build/isar_target/final.v \
 	    'build/owncheck/spef/isar_echo_eco_{corner}.spef' 'build/owncheck/spef/isar_target_{corner}.spef'
 
+# The same checks on the release 1.2 layouts, and the spare clusters
+# against their plan
+SPARE_CHECK_ARGS = --spares $(1)/clusters.tcl --reach $(SPARE_REACH_UM) --control-reach $(SPARE_CONTROL_REACH_UM) \
+  $(addprefix --control ,$(SPARE_CONTROL_$(2))) $(addprefix --group ,$(SPARE_GROUP_$(2)))
+
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-floorplan-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
+	$(PYTHON) scripts/check_floorplan.py --def build/isar_target_spares/final.def --config flow/isar_target/config.mk \
+	    $(addprefix --lef ,$(LAYOUT_LEFS_isar_target)) $(call SPARE_CHECK_ARGS,build/isar_target_spares,isar_target)
+	$(PYTHON) scripts/check_floorplan.py --def build/isar_echo_spares/final.def --config flow/isar_echo/config.mk \
+	    $(addprefix --lef ,$(SPARE_LEFS_isar_echo)) $(call SPARE_CHECK_ARGS,build/isar_echo_spares,isar_echo)
+
+# The spare check must fail on a layout with one spare moved 100 um from its
+# cluster, one spare input taken off its tie and one spare flop behind a
+# clock gate.
+spare-check-fails: build/isar_target_spares/final.def
+	mkdir -p build/owncheck/spare_bad
+	$(PYTHON) scripts/spare_bad_layout.py build/isar_target_spares/final.def build/owncheck/spare_bad/final.def
+	if $(PYTHON) scripts/check_floorplan.py --def build/owncheck/spare_bad/final.def --config flow/isar_target/config.mk \
+	    $(addprefix --lef ,$(LAYOUT_LEFS_isar_target)) $(call SPARE_CHECK_ARGS,build/isar_target_spares,isar_target) \
+	    > build/owncheck/spare_bad/check.txt; then \
+	    echo "spare-check-fails: the check passed a bad layout"; exit 1; fi
+	test $$(grep -cE '^FAIL (every spare within|every spare input|spare flops on)' build/owncheck/spare_bad/check.txt) = 3
+
+scan-flush-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
+	$(PYTHON) scripts/scan_flush.py isar_target build/isar_target_spares/final.v --name isar_target_spares
+	$(PYTHON) scripts/scan_flush.py isar_echo build/isar_echo_spares/final.v build/isar_target_spares/final.v --name isar_echo_spares
+
+fourstate-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
+	FOURSTATE_OUT=build/owncheck/fourstate_spares tools/fourstate.sh build/isar_echo_spares/final.v build/isar_target_spares/final.v
+
+flat-timing-spares:
+	mkdir -p build/owncheck/spef
+	for level in isar_target isar_echo; do \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        ln -sfn ../../signoff/$${level}_spares/parasitics/$$corner.spef build/owncheck/spef/$${level}_spares_$${corner%%_*}.spef; \
+	    done; \
+	done
+	FLAT_OUT=build/owncheck/flat_spares scripts/flat_timing.sh build/isar_echo_spares/final.v build/isar_target_spares/final.v \
+	    'build/owncheck/spef/isar_echo_spares_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
+
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
 	             fourstate fourstate-netlists flat-timing \
-	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco; do \
+	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
+	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
@@ -140,10 +207,19 @@ early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
 	    --out build/signoff/isar_echo.early -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
+# The spares configurations judge the design files of isar_target and
+# isar_echo-eco, whose bench, coverage and mutants run above them, so CI
+# checks their lock and design only.
+CI_FULL_CONFIGS := isar_target isar_echo isar_echo_eco
+CI_LAYOUT_CONFIGS := isar_target_spares isar_echo_spares
+
 ci-signoff: eco-source
-	for level in $(CONFIGS); do \
+	for level in $(CI_FULL_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	        --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
+	done
+	for level in $(CI_LAYOUT_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
 	done
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
@@ -215,10 +291,11 @@ eco-check:
 
 signoff:
 	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views \
-	    build/eco build/isar_echo_eco
+	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares
 	$(MAKE) --no-print-directory platform synth layout-final
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory spares
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -237,11 +314,11 @@ release:
 # is missing or empty fails the target.
 VIEW_CORNERS := slow typ fast
 
-# The top's views come from the release 1.1 ECO database.
-VIEW_SOURCE_isar_target := build/isar_target
-VIEW_SOURCE_isar_echo := build/isar_echo_eco
+# The views of both levels come from their release 1.2 databases.
+VIEW_SOURCE_isar_target := build/isar_target_spares
+VIEW_SOURCE_isar_echo := build/isar_echo_spares
 
-views: build/isar_target/final.def build/isar_echo_eco/final.def abstract-isar_target abstract-isar_echo \
+views: build/isar_target_spares/final.def build/isar_echo_spares/final.def abstract-isar_target_spares abstract-isar_echo \
        views-isar_target views-isar_echo
 	for level in $(LEVELS); do \
 	    folder=build/views/$$level; \

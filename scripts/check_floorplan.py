@@ -541,6 +541,165 @@ def check_scan(report, layout, masters, level):
                      + (f"; not: {', '.join(wrong[:6])}" if wrong else ""))
 
 
+# SPARE CELLS
+SPARE = re.compile(r"^spare_(c\d+)_(.+)_(\d+)$")
+CLOCK_REPEATER = re.compile(r"^sg13g2_(clk)?(buf|inv)_")
+
+
+def read_clusters(path):
+    clusters = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read clusters {path}: {error}")
+    for line in lines:
+        words = line.strip().strip("{}").split()
+        if len(words) >= 4 and re.fullmatch(r"c\d+", words[0]):
+            clusters[words[0]] = (float(words[1]), float(words[2]), words[3])
+    if not clusters:
+        raise CheckError(f"no clusters in {path}")
+    return clusters
+
+
+def read_mix(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"cannot read the spare mix in {path}: {error}")
+    match = re.search(r"set spare_mix \{(.*?)\n\}", text, re.S)
+    if not match:
+        raise CheckError(f"{path} holds no spare_mix")
+    mix = {}
+    for line in match.group(1).splitlines():
+        words = re.findall(r"\{[^}]*\}|\S+", line)
+        if len(words) == 4:
+            mix[words[0]] = (int(words[1]), words[2].strip("{}").split(), words[3].strip("{}").split())
+    if not mix:
+        raise CheckError(f"the spare_mix of {path} is empty")
+    return mix
+
+
+def ungated_root(netlist, component):
+    net = netlist.pin_net.get((component, "CLK"))
+    for _ in range(64):
+        if net is None or net not in netlist.driver:
+            return None
+        source, pin = netlist.driver[net]
+        if source == "PIN":
+            return pin
+        if not CLOCK_REPEATER.match(netlist.master(source)):
+            return None
+        net = netlist.pin_net.get((source, netlist.single_input(source)))
+    return None
+
+
+def check_spares(report, layout, masters, arguments):
+    clusters = read_clusters(arguments.spares)
+    mix = read_mix(arguments.spare_mix)
+    netlist = Netlist(layout, masters)
+    members = defaultdict(list)
+    for name, component in layout["components"].items():
+        match = SPARE.match(name)
+        if match and match.group(2) != "clock_leaf" and match.group(2) != "clock_branch":
+            members[match.group(1)].append((name, match.group(2), component))
+    unknown = sorted(set(members) - set(clusters))
+    report.check(not unknown, f"{len(clusters)} clusters in the plan, every spare in one of them"
+                 + (f"; not planned: {', '.join(unknown[:4])}" if unknown else ""))
+
+    wrong_mix = []
+    far = []
+    bad_ties = []
+    bad_outputs = []
+    bad_clocks = []
+    centres = {}
+    for cluster, (x, y, domain) in sorted(clusters.items()):
+        cells = members.get(cluster, [])
+        counts = defaultdict(int)
+        for name, kind, component in cells:
+            counts[kind] += 1
+        expected = {cell: entry[0] for cell, entry in mix.items()}
+        ties = sum((len(entry[1]) * entry[0] + 7) // 8 for entry in mix.values())
+        for cell, count in expected.items():
+            if counts.get(cell, 0) != count:
+                wrong_mix.append(f"{cluster} {cell} {counts.get(cell, 0)} of {count}")
+        if counts.get("tielo", 0) != (sum(len(e[1]) * e[0] for e in mix.values()) + 7) // 8:
+            wrong_mix.append(f"{cluster} tielo {counts.get('tielo', 0)}")
+        points = []
+        for name, kind, component in cells:
+            box = bbox(component, masters)
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            points.append((cx, cy))
+            distance = abs(cx - x) + abs(cy - y)
+            if distance > arguments.spare_radius:
+                far.append(f"{name} {distance:.1f} um")
+            if kind in mix:
+                _, low, high = mix[kind]
+                for pin in low + high:
+                    net = netlist.pin_net.get((name, pin))
+                    driver = netlist.driver.get(net)
+                    sense = "tielo" if pin in low else "tiehi"
+                    if driver is None or not driver[0].startswith(f"spare_{cluster}_{sense}_"):
+                        bad_ties.append(f"{name}/{pin}")
+                master = masters[component["master"]]
+                for pin, direction in master["pins"].items():
+                    if direction == "OUTPUT" and (name, pin) in netlist.pin_net and not FLOP.match(component["master"]):
+                        bad_outputs.append(f"{name}/{pin}")
+                if FLOP.match(component["master"]) and ungated_root(netlist, name) != domain:
+                    bad_clocks.append(f"{name} on {ungated_root(netlist, name)}")
+        for tie_name, kind, component in cells:
+            if kind in ("tielo", "tiehi"):
+                pin = "L_LO" if kind == "tielo" else "L_HI"
+                net = netlist.pin_net.get((tie_name, pin))
+                if net is None or not 0 < len(netlist.loads.get(net, [])) <= 8:
+                    bad_ties.append(f"{tie_name} drives {len(netlist.loads.get(net, [])) if net else 0} pins")
+        if points:
+            centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    report.check(not wrong_mix, "every cluster holds the whole mix and its ties"
+                 + (f"; {', '.join(wrong_mix[:4])}" if wrong_mix else ""))
+    report.check(not far, f"every spare within {arguments.spare_radius:g} um of its cluster's centre"
+                 + (f"; {len(far)} not, such as {far[0]}" if far else ""))
+    report.check(not bad_ties, "every spare input on a tie of its cluster, of the planned sense, 8 pins a tie at most"
+                 + (f"; {len(bad_ties)} not, such as {bad_ties[0]}" if bad_ties else ""))
+    report.check(not bad_outputs, "spare outputs unconnected, flops aside"
+                 + (f"; {len(bad_outputs)} connected, such as {bad_outputs[0]}" if bad_outputs else ""))
+    report.check(not bad_clocks, "spare flops on their cluster's clock through buffers and inverters only"
+                 + (f"; {len(bad_clocks)} not, such as {bad_clocks[0]}" if bad_clocks else ""))
+
+    # Reach, from the spares' own mean place
+    if not centres:
+        report.check(False, "no spare is placed")
+        return
+    names = sorted(centres)
+    reach_misses = []
+    worst = (0.0, None)
+    for name, component in layout["components"].items():
+        if not FLOP.match(component["master"]) or SPARE.match(name):
+            continue
+        box = bbox(component, masters)
+        rx, ry = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        control = any(name.startswith(prefix + ".") for prefix in arguments.control)
+        limit = arguments.control_reach if control else arguments.reach
+        distance = min(abs(rx - centres[c][0]) + abs(ry - centres[c][1]) for c in names)
+        worst = max(worst, (distance / limit, name))
+        if distance > limit:
+            reach_misses.append(f"{name} {distance:.1f} um")
+    report.check(not reach_misses, f"every register within reach of a cluster ({arguments.reach:g} um, "
+                 f"{arguments.control_reach:g} um for control), nearest {100 * worst[0]:.0f}% of its reach at worst"
+                 + (f"; {len(reach_misses)} beyond, such as {reach_misses[0]}" if reach_misses else ""))
+    for prefix in arguments.group:
+        group = [bbox(c, masters) for n, c in layout["components"].items()
+                 if n.startswith(prefix) and FLOP.match(c["master"])]
+        if not group:
+            report.check(False, f"no registers named {prefix}*")
+            continue
+        spans = {c: max(abs((b[0] + b[2]) / 2 - centres[c][0]) + abs((b[1] + b[3]) / 2 - centres[c][1])
+                        for b in group) for c in names}
+        best = min(spans, key=spans.get)
+        report.check(spans[best] <= arguments.control_reach,
+                     f"one cluster ({best}) within {arguments.control_reach:g} um of all {len(group)} registers "
+                     f"named {prefix}*: {spans[best]:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed DEF and the layout settings to the floorplan and scan targets. "
@@ -552,6 +711,13 @@ def main():
     parser.add_argument("--abstract", default="build/isar_target/abstract/isar_target.lef",
                         help="the partition's LEF, for the top")
     parser.add_argument("--lef", action="append", help="LEF files in place of the defaults")
+    parser.add_argument("--spares", help="the spare plan's clusters.tcl: also check the spare cells")
+    parser.add_argument("--spare-mix", default="flow/common/spare_cells.tcl", help="file with the spare mix")
+    parser.add_argument("--spare-radius", type=float, default=50.0, help="um, spare to its cluster's centre")
+    parser.add_argument("--reach", type=float, default=300.0, help="um, register to the nearest cluster")
+    parser.add_argument("--control-reach", type=float, default=150.0, help="um, for control registers")
+    parser.add_argument("--control", action="append", default=[], help="instance prefix of control logic")
+    parser.add_argument("--group", action="append", default=[], help="registers that need one cluster near all")
     arguments = parser.parse_args()
 
     report = Report()
@@ -578,6 +744,8 @@ def main():
         check_pins(report, layout, level, TOP_LAYER[level])
         check_layers(report, settings, layout, level)
         check_scan(report, layout, masters, level)
+        if arguments.spares:
+            check_spares(report, layout, masters, arguments)
     except CheckError as error:
         print(f"FAIL {error}")
         return 1

@@ -32,12 +32,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-[[macro]]
-name = "isar_target"
-lef = "build/isar_target/abstract/isar_target.lef"
-gds = "build/isar_target/final.gds"
-lib = { slow = "build/isar_target/abstract/isar_target_slow.lib", typical = "build/isar_target/abstract/isar_target_typ.lib", fast = "build/isar_target/abstract/isar_target_fast.lib" }
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -10,6 +10,13 @@ synth = "build/synth/isar_echo_eco/synth.v"
 def = "build/isar_echo_eco/final.def"
 gds = "build/isar_echo_eco/final.gds"
 
+# The partition as placed four times: its 1.0 views
+[[macro]]
+name = "isar_target"
+lef = "build/isar_target/abstract/isar_target.lef"
+gds = "build/isar_target/final.gds"
+lib = { slow = "build/isar_target/abstract/isar_target_slow.lib", typical = "build/isar_target/abstract/isar_target_typ.lib", fast = "build/isar_target/abstract/isar_target_fast.lib" }
+
 [decks]
 extra_rules = false
 

@@ -1,10 +1,8 @@
+# The checks that every configuration of the partition shares. The layout
+# under judgement stays in each configuration, since an included file
+# can't be overridden.
 include = "signoff/isar_target.limits.toml"
 design = "designs/isar_target.json"
-
-[files]
-synth = "build/synth/isar_target/synth.v"
-def = "build/isar_target/final.def"
-gds = "build/isar_target/final.gds"
 
 [[mode]]
 name = "func"

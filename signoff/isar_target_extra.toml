@@ -6,5 +6,10 @@ name = "isar_target-extra"
 # The extra rules run on one core; the tools' time-outs are doubled.
 patience = 2
 
+[files]
+synth = "build/synth/isar_target/synth.v"
+def = "build/isar_target/final.def"
+gds = "build/isar_target/final.gds"
+
 [decks]
 extra_rules = true
