@@ -8,7 +8,9 @@ and the run that covers it. Rows 2.1 to 2.5 come from a second review of the
 plan, rows 3.1 to 3.5 from a reading of the signed-off design, and rows 11.1
 to 11.15 from the review of the release 1.1 change (change_1.1.rst), which
 read only that plan, interface.rst and plan.rst before the RTL patch was
-written. Bench runs and scripts are those listed in plan.rst (Verification).
+written. Rows 12.1 to 12.14 come from the review of the release 1.2 spare
+plan (change_1.2.rst), which read only that plan, plan.rst, integration.rst
+and the layout pictures before the spare stage was written. Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
 been run yet, or do not pass yet.
@@ -314,3 +316,112 @@ been run yet, or do not pass yet.
        grows from 547 to 565 flops.
      - floorplan and scan check and scan flush on the ECO layout
        (runs/eco_1.1.rst); the count after a shift is not simulated
+   * - 12.1
+     - The 1.3 fix moved every load of the ``late_step`` Q net onto the
+       AOI21, the next flop's scan input among them, so chain 24 would shift
+       through a gate.
+     - serious
+     - change_1.2.rst: only the counter's own loads move; the scan input
+       stays on the flop's Q.
+     - release 1.3: scan flush on its layout (open until 1.3 is built)
+   * - 12.2
+     - The reach derivation added a NAND2 rising slope to a NOR2 rising slope,
+       edges that never meet on one path, left out the slow input edge at the
+       spare, and gave 400 um for 1.0 ns where the table lookup gives 1.6 ns.
+     - serious
+     - scripts/spare_reach.py computes the added delay by table lookup with
+       the slew carried through (NAND2 fall, NOR2 rise: 1.23 ns at 300 um,
+       0.69 ns at 150 um). The reach is 300 um for 1.25 ns and 150 um for
+       control logic (0.7 ns). NOR3 fixes and paths below the allowance take
+       a nearer cluster.
+     - ``make spare-reach``; floorplan check of both 1.2 layouts
+       (runs/spares_1.2.rst)
+   * - 12.3
+     - The top's clusters were placed on the 1.0 database, which lacks the
+       18 registers of the 1.3 fix and the 1.1 cells, and nothing held one
+       cluster near all of the fix's registers.
+     - serious
+     - The plan script runs on the 1.1 database; the ``u_intake.late_*``
+       registers get a cluster of their own.
+     - floorplan check of the 1.2 top: one cluster within 150 um of all 18
+       registers
+   * - 12.4
+     - Spare flops could hang on gated leaves, so a fix's flop would update
+       only while its gate is open, which scan cannot show.
+     - serious
+     - Spare flops take the clock of the cluster's registers through buffers
+       and inverters only, never a clock gate.
+     - floorplan check: every spare flop's clock path holds buffers and
+       inverters only; ``make spare-check-fails`` hangs a spare flop behind a
+       clock gate
+   * - 12.5
+     - The 1.3 path was to be timed only after the masks are ordered, and
+       the fix uses every NAND3, NAND2 and NOR3 of its cluster.
+     - serious
+     - The intake's own cluster stands within the control reach as a second
+       source of cells; the 1.3 fix is tried on the 1.2 top before 1.3.
+     - release 1.3 trial (open until 1.3 is built)
+   * - 12.6
+     - A spare flop could take the wrong one of the top's four resets.
+     - minor
+     - change_1.2.rst lists all four; a fix's flop takes the reset of the
+       register that it copies or extends.
+     - the ``link_reset`` and ``core_reset`` runs of any release that uses a
+       spare flop
+   * - 12.7
+     - A metal-only fix cannot add an antenna diode, and a new net of over
+       about 240 um on a spare input breaks the ratio.
+     - serious
+     - Each cluster holds two unconnected ``sg13g2_antennanp`` diodes.
+     - floorplan check (the mix); antenna check of any metal-only release
+   * - 12.8
+     - If the 1.0 top were rebuilt against the 1.2 partition views, its DEF
+       could not stay byte-equal.
+     - serious
+     - The 1.2 partition views go to a folder of their own; the 1.0 top
+       reads the 1.0 views, and only the top's 1.2 stage reads the 1.2 ones.
+     - ``make signoff``: 1.0 and 1.1 final DEF files compared with their
+       releases (runs/spares_1.2.rst)
+   * - 12.9
+     - The kit's extra DRC rules have not run on the last base-layer top.
+     - minor
+     - Not run: two groups did not end on the 1.0 top in over five hours.
+       Stated as open in the release notes.
+     - open
+   * - 12.10
+     - A hold miss over a whole bus needs more delay cells than the
+       clusters near it hold.
+     - minor
+     - change_1.2.rst (Limits): such a miss is mended on the chip's side of
+       the ports.
+     - none (stated limit)
+   * - 12.11
+     - The counter row of the fix table built only a free-running counter.
+     - minor
+     - The row now takes the XNOR2 (or a second XOR2) for the enable.
+     - none needed (document)
+   * - 12.12
+     - Goals taken from the run that they judge cannot fail, and no count
+       was given for the clock and scan buffers.
+     - minor
+     - Cells added are bounded per cluster from the plan (37); rerouted
+       nets a quarter over the first trial's count per cluster, a trial on
+       another cluster count than the judged layout.
+     - frozen and goals of both spares configurations
+   * - 12.13
+     - Free area did not ensure a gap for a spare flop, a centre could fall
+       in a macro, and no radius was stated for a spare's distance to its
+       cluster.
+     - minor
+     - Free places need two gaps of a flop's width, each cluster takes its
+       room from the bins near it, centres snap to free places, and every
+       spare must lie within 50 um of its centre.
+     - floorplan check of both 1.2 layouts; ``make spare-check-fails``
+       (a spare moved 100 um, an input taken off its tie)
+   * - 12.14
+     - The counts did not match their sources (the top's start was 1.0, the
+       cluster area was short).
+     - minor
+     - Denominators are the start database's logic cells (fill, ties and
+       diodes aside); a cluster is 34 cells and 430 um2.
+     - runs/spares_1.2.rst (cells by pattern ``spare_*``)
