@@ -50,7 +50,7 @@ include tools/flow.mk
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
-        spare-reach check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
+        spare-reach spare-tables check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -170,6 +170,13 @@ spare-check-fails: build/isar_target_spares/final.def
 	    > build/owncheck/spare_bad/check.txt; then \
 	    echo "spare-check-fails: the check passed a bad layout"; exit 1; fi
 	test $$(grep -cE '^FAIL (every spare within|every spare input|spare flops on)' build/owncheck/spare_bad/check.txt) = 3
+
+# The cluster tables of doc/integration.rst, written from the 1.2 layouts
+spare-tables: build/isar_target_spares/final.def build/isar_echo_spares/final.def
+	$(PYTHON) scripts/spare_table.py --def build/isar_target_spares/final.def --clusters build/isar_target_spares/clusters.tcl \
+	    $(addprefix --lef ,$(LAYOUT_LEFS_isar_target)) --title "Clusters of isar_target" --out doc/spare_clusters_isar_target.rst
+	$(PYTHON) scripts/spare_table.py --def build/isar_echo_spares/final.def --clusters build/isar_echo_spares/clusters.tcl \
+	    $(addprefix --lef ,$(SPARE_LEFS_isar_echo)) --title "Clusters of isar_echo" --out doc/spare_clusters_isar_echo.rst
 
 scan-flush-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
 	$(PYTHON) scripts/scan_flush.py isar_target build/isar_target_spares/final.v --name isar_target_spares

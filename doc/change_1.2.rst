@@ -104,9 +104,10 @@ Number and place of the clusters
 
 The clusters are placed by scripts/spare_plan.py from the start database.
 A free place is the centre of a 10 um bin whose 70 um square holds 1.5 times
-a cluster's area in gaps of fill of 4 um or more, with two gaps of a spare
-flop's width (16.8 um). A chosen cluster takes its area and its flops' gaps
-from the bins nearest its centre, so that no later cluster counts on them.
+a cluster's area in gaps of fill of 4 um or more, and two gaps of a spare
+flop's width (16.8 um) for each spare flop, since the small spares also take
+wide gaps. A chosen cluster takes its area and those gaps from the bins
+nearest its centre, so that no later cluster counts on them.
 
 1. Each control unit gets a cluster at the free place nearest the centre
    of its registers.

@@ -14,6 +14,7 @@ GRID_UM = 10.0
 WINDOW_BINS = 3  # bins each side of the centre's bin: a 70 um square
 MIN_GAP_UM = 4.0  # narrower gaps take no spare
 ROOM_FACTOR = 1.5  # free area round a centre, in cluster areas
+WIDE_FACTOR = 2  # gaps of a flop's width round a centre, per spare flop
 FILL = ("sg13g2_fill_",)
 NOT_COUNTED = FILL
 
@@ -157,7 +158,7 @@ def main():
     def candidates():
         usable = window_sum(bin_area, WINDOW_BINS).ravel()
         wide = window_sum(bin_wide, WINDOW_BINS).ravel()
-        fits = allowed & (usable >= ROOM_FACTOR * arguments.cluster_area) & (wide >= arguments.flops)
+        fits = allowed & (usable >= ROOM_FACTOR * arguments.cluster_area) & (wide >= WIDE_FACTOR * arguments.flops)
         return all_x[fits], all_y[fits]
 
     # A chosen cluster takes its area and its flops' gaps from the bins
@@ -169,7 +170,7 @@ def main():
                   for r in range(max(0, row - WINDOW_BINS), min(rows, row + WINDOW_BINS + 1))
                   for c in range(max(0, column - WINDOW_BINS), min(columns, column + WINDOW_BINS + 1))]
         area = arguments.cluster_area
-        flops = arguments.flops
+        flops = WIDE_FACTOR * arguments.flops
         for _, r, c in sorted(window):
             used = min(area, bin_area[r, c])
             bin_area[r, c] -= used
