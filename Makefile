@@ -50,7 +50,7 @@ include tools/flow.mk
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
-        spare-reach spare-tables check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
+        spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -177,6 +177,12 @@ spare-tables: build/isar_target_spares/final.def build/isar_echo_spares/final.de
 	    $(addprefix --lef ,$(LAYOUT_LEFS_isar_target)) --title "Clusters of isar_target" --out doc/spare_clusters_isar_target.rst
 	$(PYTHON) scripts/spare_table.py --def build/isar_echo_spares/final.def --clusters build/isar_echo_spares/clusters.tcl \
 	    $(addprefix --lef ,$(SPARE_LEFS_isar_echo)) --title "Clusters of isar_echo" --out doc/spare_clusters_isar_echo.rst
+
+# Start and 1.2 figures of each level from the sign-off reports
+spare-figures:
+	$(PYTHON) scripts/compare_reports.py build/signoff/isar_target/report.json build/signoff/isar_target_spares/report.json
+	$(PYTHON) scripts/compare_reports.py build/signoff/isar_echo_eco/report.json build/signoff/isar_echo_spares/report.json
+	$(PYTHON) scripts/power_split.py build/signoff/isar_target_spares/power/instances.tsv build/signoff/isar_echo_spares/power/instances.tsv
 
 scan-flush-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
 	$(PYTHON) scripts/scan_flush.py isar_target build/isar_target_spares/final.v --name isar_target_spares

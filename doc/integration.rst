@@ -66,6 +66,85 @@ arrival by 3 ps on ``core_clk`` (2.999 to 3.002 ns) and by 6 ps on
 ``link_clk`` (3.068 to 3.074 ns), and the ECO's sign-off passed the same
 port budgets.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later fix can be
+made in metal only once the base masks are ordered (change_1.2.rst). The
+spares stand in clusters of one mix over each level's standard-cell area,
+18 in the partition and 34 at the top, more densely round the control
+logic. Every register of a level's own logic lies within 300 um of a
+cluster, and every register of the top's intake, sequencer and window
+manager and of the partition's target control and configuration receiver
+within 150 um. At the slow corner a fix through a drive-1 NAND2 and NOR2 at
+those distances adds about 1.23 ns and 0.69 ns (``make spare-reach``).
+
+Each cluster holds these 34 cells:
+
+======================================  =====  ====================================
+cells                                   count  inputs
+======================================  =====  ====================================
+``sg13g2_inv_1``                        2      tied low
+``sg13g2_buf_2``, ``sg13g2_buf_8``      1 + 1  tied low
+``sg13g2_nand2_1``, ``sg13g2_nand3_1``  2 + 4  tied low
+``sg13g2_nor2_1``, ``sg13g2_nor3_1``    2 + 2  tied low
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``  2 + 1  tied low
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``   1 + 1  tied low
+``sg13g2_mux2_1``                       1      tied low
+``sg13g2_dlygate4sd3_1``                2      tied low
+``sg13g2_sdfrbpq_1``                    2      D low, RESET_B high, clock and scan
+                                               connected
+``sg13g2_tielo``, ``sg13g2_tiehi``      7 + 1  drive the tied inputs, 8 pins each
+                                               at most
+``sg13g2_antennanp``                    2      unconnected, for a long new net
+======================================  =====  ====================================
+
+Names follow one pattern: ``spare_<cluster>_<cell>_<n>``, with the cell's
+name without its ``sg13g2_`` prefix (``spare_c04_nand3_1_2`` is the third
+NAND3 of cluster c04). Tie cells are ``spare_<cluster>_tielo_<n>`` and
+``spare_<cluster>_tiehi_<n>``, and their nets have ``_net`` added. The clock
+buffers that serve spare flops are ``spare_<cluster>_clock_leaf`` and
+``spare_<cluster>_clock_branch``. In a layout session, ``get_cells
+spare_c04_*`` gives one cluster and ``get_cells spare_*_nor3_1_*`` every
+spare NOR3. Spare outputs are unconnected, except the flops' Q.
+
+The spare flops take the clock that most of their cluster's registers have,
+on a branch of buffers and inverters only, never behind a clock gate, so a
+flop that a fix takes in is clocked in every cycle. They sit on a leaf with
+room or on a new leaf buffer, a copy of a neighbour's leaf buffer on the same
+parent net. Each cluster's two flops stand in one scan chain, next to each
+other, ahead of the nearest scan flop of their clock. The tables give each
+cluster's mean place, its clock, the clock net of its flops, and its chain
+with the flops' positions counted from ``scan_in`` (0 is the first flop).
+Both tables are written by ``make spare-tables`` from the 1.2 layouts.
+
+.. include:: spare_clusters_isar_target.rst
+
+.. include:: spare_clusters_isar_echo.rst
+
+The partition's clusters are inside the hardened block, so they serve
+fixes of the partition, in all four copies alike, and the top's serve the
+top's own logic. Cluster c04 of the top stands within 114 um of all 18
+``u_intake.late_*`` registers and is kept for the fix of ``LATE_COUNT``
+that release 1.3 plans (change_1.2.rst).
+
+A metal-only change uses a spare as follows:
+
+1. It takes the spare's input pins off their tie net and routes that tie
+   net again without them. The tie cell stays.
+2. It connects the inputs and the output to the nets of the fix and routes
+   only those nets, on metal and vias. No cell is added, removed, moved or
+   resized, fill included, so every base layer stays as it was.
+3. A spare flop's D comes off its tie and takes the fix's logic, its reset
+   comes off the tie and takes the reset of the register that it copies or
+   extends, and its Q stays on its scan chain as it gains the fix's loads.
+4. Where a new net is long enough to break the antenna ratio on a spare's
+   gate (about 240 um of Metal2 or Metal3 on one drive-1 input), one of the
+   cluster's two diodes joins it.
+
+Placement blockages keep spares out of the macros' halos, and none stands
+in the channels between partitions or over the partition row.
+
 Hand-off views
 --------------
 
