@@ -35,7 +35,7 @@ SPARE_CLUSTER_AREA_UM2 := 430
 SPARE_MARGIN_UM := 5
 SPARE_FLOPS := 2
 SPARE_FLOP_WIDTH_UM := 16.8
-SPARE_LEAF_REACH_UM := 100
+SPARE_LEAF_REACH_UM := 30
 SPARE_CONTROL_isar_target := u_control u_cfg_receiver
 SPARE_CONTROL_isar_echo := u_intake u_datapath.u_sequencer u_datapath.u_window_manager
 # Registers of a planned fix (release 1.3) get a cluster of their own

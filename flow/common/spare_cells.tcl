@@ -203,11 +203,13 @@ proc spare::legalize {} {
 spare::legalize
 
 # CLOCK
-# A cluster's flops take the clock of the nearest start flop: its leaf net
-# or another leaf within reach if one has room, else a new leaf buffer, a
-# copy of that flop's leaf buffer on the same parent net. Where the parent
-# is full, a copy of the parent's buffer on the net above drives the new
-# leaf, so the spares sit as deep in the tree as their neighbours.
+# A cluster's flops take the clock of its registers, through buffers only:
+# a leaf net with room whose nearest pin lies within reach, or else a new
+# leaf buffer, a copy of a leaf buffer, on the parent net of leaves that
+# passes nearest the cluster. Where no parent has room, a copy of the
+# parent's buffer on the net above drives the new leaf, so the spares sit
+# as deep in the tree as their neighbours. A net that gains a sink is
+# routed again, so new buffers stand beside the buffers they copy.
 set start_flops {}
 foreach inst [$block getInsts] {
   if { [dict exists $start_names [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
@@ -248,6 +250,33 @@ proc spare::root { net } {
   error "spares: clock trace from [$net getName] does not end"
 }
 
+# Leaf nets (a buffer driving start flops) and their parent nets
+proc spare::net_distance { x y net } {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set distance [spare::distance $x $y [$iterm getInst]]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+set leaf_nets {}
+set leaf_buffers {}
+set parent_nets {}
+foreach flop $start_flops {
+  set net [[$flop findITerm CLK] getNet]
+  set driver [spare::driver $net]
+  if { $driver == "NULL" || ![regexp {^sg13g2_(clk)?buf_} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  dict set leaf_nets [$net getName] $net
+  dict set leaf_buffers [[$driver getInst] getName] 1
+  set parent [[spare::input_of [$driver getInst]] getNet]
+  dict set parent_nets [$parent getName] $parent
+}
+
 set clock_buffers 0
 foreach cluster $spare_clusters {
   lassign $cluster name x_um y_um root
@@ -266,25 +295,17 @@ foreach cluster $spare_clusters {
   }
   set leaf_net [[$nearest findITerm CLK] getNet]
 
-  # Leaves within reach that have room, nearest first
+  # Leaves with room whose nearest pin lies within reach, nearest first
   set chosen "NULL"
-  set candidates {}
-  foreach other $start_flops {
-    if { [spare::distance $x $y $other] > $leaf_reach } {
+  set best ""
+  foreach net [dict values $leaf_nets] {
+    if { [spare::sinks $net] + [llength $flops] > $max_fanout || [spare::root $net] ne $root } {
       continue
     }
-    set net [[$other findITerm CLK] getNet]
-    set driver [spare::driver $net]
-    if { $driver == "NULL" } {
-      continue
-    }
-    dict set candidates [$net getName] [list [spare::distance $x $y [$driver getInst]] $net]
-  }
-  foreach entry [lsort -integer -index 0 [dict values $candidates]] {
-    set net [lindex $entry 1]
-    if { [spare::sinks $net] + [llength $flops] <= $max_fanout && [spare::root $net] eq $root } {
+    set distance [spare::net_distance $x $y $net]
+    if { $distance <= $leaf_reach && ($best eq "" || $distance < $best) } {
+      set best $distance
       set chosen $net
-      break
     }
   }
   if { $chosen != "NULL" } {
@@ -296,27 +317,56 @@ foreach cluster $spare_clusters {
     continue
   }
 
-  set template [[spare::driver $leaf_net] getInst]
-  set parent [[spare::input_of $template] getNet]
-  if { [spare::sinks $parent] + 1 > $max_fanout } {
+  # Else a new leaf buffer on the parent net of leaves that passes nearest,
+  # placed beside the leaf buffer that it copies, so that the parent gains
+  # a few microns of wire and its other leaves keep their arrival. The new
+  # leaf drives the wire to the cluster.
+  set parent "NULL"
+  set best ""
+  foreach net [dict values $parent_nets] {
+    if { [spare::sinks $net] + 1 > $max_fanout || [spare::root $net] ne $root } {
+      continue
+    }
+    set distance [spare::net_distance $x $y $net]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set parent $net
+    }
+  }
+  if { $parent != "NULL" } {
+    set template "NULL"
+    set nearest ""
+    foreach iterm [$parent getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [dict exists $leaf_buffers [$inst getName]] } {
+        set distance [spare::distance $x $y $inst]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+          set template $inst
+        }
+      }
+    }
+  } else {
+    set template [[spare::driver $leaf_net] getInst]
+    set parent [[spare::input_of $template] getNet]
     set parent_buffer [[spare::driver $parent] getInst]
     set above [[spare::input_of $parent_buffer] getNet]
     if { [spare::sinks $above] + 1 > $max_fanout } {
-      error "spares: neither [$parent getName] nor [$above getName] has room for a leaf of $name"
+      error "spares: neither a parent of leaves nor [$above getName] has room for a leaf of $name"
     }
     set branch [spare::copy_buffer $parent_buffer $above spare_${name}_clock_branch]
-    spare::place $branch $x $y
+    spare::place $branch {*}[$parent_buffer getLocation]
     set parent [[spare::output_of $branch] getNet]
     incr clock_buffers
     puts "spares: $name clock branch from [$above getName], a copy of [$parent_buffer getName]"
   }
   set leaf [spare::copy_buffer $template $parent spare_${name}_clock_leaf]
-  spare::place $leaf $x $y
+  spare::place $leaf {*}[$template getLocation]
   foreach flop $flops {
     [$flop findITerm CLK] connect [[spare::output_of $leaf] getNet]
   }
   incr clock_buffers
-  puts "spares: $name flops on a new leaf from [$parent getName], a copy of [$template getName] ($root)"
+  puts "spares: $name flops on a new leaf from [$parent getName], a copy of [$template getName] ($root, [expr { $best eq "" ? "branch" : $best / $dbu }] um)"
 }
 
 # SCAN
