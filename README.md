@@ -53,6 +53,11 @@ layout.
 
 ## Status
 
+Release 1.2, spare cells at both levels (doc/change_1.2.rst), is built by
+`make spares` on the released databases and judged by `isar_target-spares`
+and `isar_echo-spares`; its sign-off run from a clean checkout and its
+figures are not yet recorded. The figures below are those of release 1.1.
+
 Release 1.1 is signed off as far as these runs go: `make signoff` on a
 clean clone of d4899df gave SIGNOFF PASS for `isar_target`, `isar_echo` and
 `isar_echo-eco`, and all twelve own checks passed on its layouts, those of
@@ -97,7 +102,9 @@ Open, and not judged by the sign-off run:
 The test command, which CI runs, is `make ci`. It runs the model's
 self-checks (1.0 and patched), the partition testbench, the gated-clock
 check and its two mutants, `signoff run --only lock,design,bench,coverage,mutants`
-for `isar_target`, `isar_echo` and `isar_echo-eco`,
+for `isar_target`, `isar_echo` and `isar_echo-eco`, `--only lock,design` for
+the two spares configurations (whose design files are those of `isar_target`
+and `isar_echo-eco`),
 synthesis, the equivalence proof, the partition through global placement
 with the floorplan check, and `signoff run --early` on both levels.
 
@@ -113,7 +120,8 @@ with the floorplan check, and `signoff run --early` on both levels.
 | `make layout` | both levels through placement |
 | `make eco` | the release 1.1 ECO on the routed 1.0 top, under build/isar_echo_eco |
 | `make eco-bench` | the testbench's twelve runs on the patched RTL |
-| `make signoff` | both 1.0 levels and the ECO from a clean checkout, then the sign-off of all three with `--record`, the own checks and the views |
+| `make spares` | the release 1.2 spare cells of both levels on their released layouts, under build/isar_target_spares and build/isar_echo_spares |
+| `make signoff` | both 1.0 levels, the 1.1 ECO and the 1.2 spares from a clean checkout, then the sign-off of all five configurations with `--record`, the own checks and the views |
 | `make release` | the same under the release bars (`signoff run --release`), compared with the recorded figures |
 | `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules |
