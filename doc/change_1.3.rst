@@ -56,7 +56,8 @@ spare                    inputs                                                o
 
 The AOI21 gives ``not (lc_high_0 and lc_high_1 or lc_step_n)``, which is
 ``late_step`` and not all ones. ``eco__24660_/A`` and ``eco__24661_/B`` move
-from ``u_intake.late_step`` to ``lc_step``. The scan input of
+from ``u_intake.late_step`` to ``lc_step``, so ``u_intake.late_step`` loses
+these two loads and gains the inverter. The scan input of
 ``late_count[14]`` stays on ``u_intake.late_step``, so chain 24 keeps its
 order and shifts through no gate. The new nets carry the ``lc_`` prefix of
 the table, with ``eco13_`` in front.
@@ -68,25 +69,33 @@ resized, fill included.
 Masks
 -----
 
-The changed nets are the ten spares' nets above, the 16 count nets and
-``u_intake.late_step`` (one load more each), and the tie nets of cluster
-c04 that lose pins. They are routed with the rest of the layout fixed, on
-Metal1 to Metal3 only, so the change needs at most the masks of Metal1,
-Via1, Metal2, Via2 and Metal3. Every base layer and Via3 to TopMetal2 stay
-as they were. The run record names the masks that the routed change
-actually touched, by comparing the layers of the 1.2 and 1.3 GDS.
+The changed nets are the ten spares' nets above, ``u_intake.late_step``
+(two loads leave it and the inverter joins it), the 16 count nets (one
+load more each), and the tie nets of cluster c04 that lose pins. The
+router's incremental session removes the wires of every net whose pins
+change and routes it whole, and eleven of the count nets ran on Metal4 and
+four of them on Metal5 too in 1.2. A first trial on the 1.2 top changed the
+wires of 32 nets, on Metal1 to Metal5 and Via1 to Via4: nine masks. A
+narrower layer range for the change made the router route again every net
+of the block with wire above it, so the change keeps the flow's range.
+Every base layer and TopVia1 to TopMetal2 stay as they were, and the run
+record names the masks that the routed change touched, from a comparison
+of the 1.2 and 1.3 layouts layer by layer.
+
+The block's GDS holds no metal fill (README, open items), so there is no
+fill to move. The chip's fill must be made again on the changed layers.
 
 Timing
 ------
 
-The compare adds three gate levels to the count path: a count flop, the
-NAND3 (or NAND2), the NOR3, the AOI21 and the two start gates into the
-counter, with the wire to cluster c04 and back. At the slow corner a chain
-of this kind with 113 um of wire each way adds about 1.3 ns
-(scripts/spare_reach.py, NAND2 and NOR3 pair). The count path is short in
-1.2, so it has far more slack than that, and the run record gives it. A miss
-would be repaired with the cluster's buffers only. The inverter's input
-adds one load to ``late_step``'s net, and each count net gains one load.
+The compare adds three gate levels to the count path: the NAND3 (or
+NAND2), the NOR3 and the AOI21 between a count flop and the two start gates
+of the counter, with the wire to cluster c04 and back. At the slow corner a
+table estimate of this chain with 114 to 161 um of wire each way is 0.8 to
+0.9 ns. Each count net also gains 20 to 30 fF of wire, which slows every
+path from the count flops, the read path into the reply builder among them.
+The run record gives the sign-off slack of the routed change, and a miss
+would be repaired with the cluster's buffers only.
 
 Scan and clocks
 ---------------
@@ -102,8 +111,13 @@ Tests
   a core reset. Every other read of ``LATE_COUNT`` keeps its value.
 - The 1.1 testbench passes on the 1.1 RTL and fails on the 1.3 RTL at the
   hold test alone, and the 1.3 testbench fails on the 1.1 RTL.
-- Every single-token mutant of the patch's lines is killed.
-- The scan flush runs on the 1.3 netlist.
+- Every single-token mutant of the patch's lines is killed, or proved
+  equal to the patch (``&`` for ``&&``, and ``<`` for ``!=``, give the same
+  function) and listed so.
+- The scan flush runs on the 1.3 netlist. A capture cycle through the new
+  gates is not simulated, and the sign-off's equivalence check is what
+  judges their function. Capture patterns made for 1.2 do not hold for the
+  count flops.
 
 How it is made
 --------------
@@ -111,7 +125,7 @@ How it is made
 eco/1.3/ holds the patches of the RTL, model, testbench and cases, which
 make applies after release 1.1's to a copy under build/eco13/. A scripted
 stage on the routed 1.2 top takes the mapping above, cuts the spares' ties,
-connects the nets and routes only the changed nets incrementally on Metal1
-to Metal3. Sign-off judges it as ``isar_echo-metal`` with the locked
-isar_echo limits, [frozen] base layers and the unchanged metal and via
-layers against the 1.2 top, and the synthesized 1.3 RTL as files.synth.
+connects the nets and routes only the changed nets incrementally. Sign-off
+judges it as ``isar_echo-metal`` with the locked isar_echo limits, [frozen]
+base layers and the unchanged metal and via layers against the 1.2 top,
+and the synthesized 1.3 RTL as files.synth.

@@ -10,7 +10,10 @@ to 11.15 from the review of the release 1.1 change (change_1.1.rst), which
 read only that plan, interface.rst and plan.rst before the RTL patch was
 written. Rows 12.1 to 12.14 come from the review of the release 1.2 spare
 plan (change_1.2.rst), which read only that plan, plan.rst, integration.rst
-and the layout pictures before the spare stage was written. Bench runs and scripts are those listed in plan.rst (Verification).
+and the layout pictures before the spare stage was written, and rows 13.1
+to 13.7 from the review of the release 1.3 plan (change_1.3.rst), which
+read only that plan, interface.rst, plan.rst and the spare-cell section of
+integration.rst. Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
 been run yet, or do not pass yet.
@@ -425,3 +428,54 @@ been run yet, or do not pass yet.
      - Denominators are the start database's logic cells (fill, ties and
        diodes aside); a cluster is 34 cells and 430 um2.
      - runs/spares_1.2.rst (cells by pattern ``spare_*``)
+   * - 13.1
+     - ``late_step`` loses two loads and gains one, where the plan said it
+       gains one; old wires kept on the start gates' pins would short it to
+       the gated step.
+     - serious
+     - change_1.3.rst corrected; the stage routes every net whose pins
+       change whole, ``late_step`` among them.
+     - ``isar_echo-metal`` lvs and equiv (open until its run)
+   * - 13.2
+     - The plan did not say what happens to metal fill over the new wires.
+     - minor
+     - The block's GDS holds no metal fill; the chip's fill is made again on
+       the changed layers (change_1.3.rst).
+     - none (stated)
+   * - 13.3
+     - Some single-token mutants of the patch line are equal to it, so "every
+       mutant killed" cannot be met.
+     - minor
+     - Mutants proved equal to the patch are listed with the proof; every
+       other one must be killed.
+     - mutant run of the 1.3 bench: 19 of 21 killed, ``&`` for ``&&`` and
+       ``<`` for ``!=`` proved equal by Yosys (runs/metal_1.3.rst, open
+       until written)
+   * - 13.4
+     - No rule for a change that needs Metal4.
+     - minor
+     - A first trial touched Metal1 to Metal5 and Via1 to Via4, because the
+       router routes a changed net whole; the plan names nine masks and
+       keeps TopVia1 to TopMetal2.
+     - ``isar_echo-metal`` frozen with the unchanged layers (open)
+   * - 13.5
+     - interface.rst still said the count wraps, and ``ID`` cannot tell the
+       releases apart.
+     - minor
+     - interface.rst gives the hold from release 1.3 and says that ``ID``
+       is the same in every release.
+     - none needed (document); the model and cases follow it
+   * - 13.6
+     - The new gates lie on no scan shift path, so the scan flush does not
+       test them, and capture at 0xFFFF changes.
+     - minor
+     - The equivalence check judges their function; capture is not
+       simulated (change_1.3.rst, Tests).
+     - ``isar_echo-metal`` equiv and rtl (open); capture simulation open
+   * - 13.7
+     - The plan's delay figure was for another gate chain, and the other
+       paths from the count nets were not mentioned.
+     - minor
+     - Replaced with an estimate for the fix's own chain (0.8 to 0.9 ns at
+       the slow corner), marked as such; the run gives the routed slack.
+     - ``isar_echo-metal`` slack (open)

@@ -210,8 +210,9 @@ addr  name             value
 0x03  ERROR_COUNT      malformed packets since core reset, wrapping
 0x04  TARGET_ENABLE    [3:0] the enable bit last written to each target's
                        ``CONTROL`` register
-0x05  LATE_COUNT       [15:0] held descriptors since core reset, wrapping
-                       (see Late descriptors). [31:16] read 0. Added in release 1.1.
+0x05  LATE_COUNT       [15:0] held descriptors since core reset, holding at
+                       0xFFFF (see Late descriptors). [31:16] read 0. Added in
+                       release 1.1, holding from release 1.3.
 ====  ===============  ===========================================================
 
 Late descriptors
@@ -268,6 +269,11 @@ one cycle late as ``PULSE_COUNT`` and ``ERROR_COUNT``.
   after both resets, returns 0 unless a descriptor has been held since. A
   descriptor that reaches the head before ``STATUS.ready`` is 1 is counted.
 - After a scan shift ``LATE_COUNT`` is undefined until a core reset.
+- From release 1.3 the count stops at 0xFFFF. A descriptor that would
+  count past it leaves it at 0xFFFF until a core reset, and a link reset
+  leaves it there too. Releases 1.1 and 1.2 wrap to 0 instead. ``ID`` is
+  the same in every release, so a host that does not know a part's release
+  must take a small count as possibly wrapped.
 
 From the ports, a descriptor's arrival at the head is known to one cycle
 only, because the link crossing takes three or four edges of ``core_clk``,

@@ -1,0 +1,42 @@
+# RELEASE 1.3: LATE_COUNT HOLDS AT 0xFFFF
+# The spares of cluster c04 (doc/change_1.3.rst) as {instance pin net}.
+set metal_edits {
+  {spare_c04_nand3_1_0 A {u_intake.late_count\[0\]}}
+  {spare_c04_nand3_1_0 B {u_intake.late_count\[1\]}}
+  {spare_c04_nand3_1_0 C {u_intake.late_count\[2\]}}
+  {spare_c04_nand3_1_0 Y eco13_lc_low_0}
+  {spare_c04_nand3_1_1 A {u_intake.late_count\[3\]}}
+  {spare_c04_nand3_1_1 B {u_intake.late_count\[4\]}}
+  {spare_c04_nand3_1_1 C {u_intake.late_count\[5\]}}
+  {spare_c04_nand3_1_1 Y eco13_lc_low_1}
+  {spare_c04_nand3_1_2 A {u_intake.late_count\[6\]}}
+  {spare_c04_nand3_1_2 B {u_intake.late_count\[7\]}}
+  {spare_c04_nand3_1_2 C {u_intake.late_count\[8\]}}
+  {spare_c04_nand3_1_2 Y eco13_lc_low_2}
+  {spare_c04_nand3_1_3 A {u_intake.late_count\[9\]}}
+  {spare_c04_nand3_1_3 B {u_intake.late_count\[10\]}}
+  {spare_c04_nand3_1_3 C {u_intake.late_count\[11\]}}
+  {spare_c04_nand3_1_3 Y eco13_lc_low_3}
+  {spare_c04_nand2_1_0 A {u_intake.late_count\[12\]}}
+  {spare_c04_nand2_1_0 B {u_intake.late_count\[13\]}}
+  {spare_c04_nand2_1_0 Y eco13_lc_low_4}
+  {spare_c04_nand2_1_1 A {u_intake.late_count\[14\]}}
+  {spare_c04_nand2_1_1 B {u_intake.late_count\[15\]}}
+  {spare_c04_nand2_1_1 Y eco13_lc_low_5}
+  {spare_c04_nor3_1_0 A eco13_lc_low_0}
+  {spare_c04_nor3_1_0 B eco13_lc_low_1}
+  {spare_c04_nor3_1_0 C eco13_lc_low_2}
+  {spare_c04_nor3_1_0 Y eco13_lc_high_0}
+  {spare_c04_nor3_1_1 A eco13_lc_low_3}
+  {spare_c04_nor3_1_1 B eco13_lc_low_4}
+  {spare_c04_nor3_1_1 C eco13_lc_low_5}
+  {spare_c04_nor3_1_1 Y eco13_lc_high_1}
+  {spare_c04_inv_1_0 A u_intake.late_step}
+  {spare_c04_inv_1_0 Y eco13_lc_step_n}
+  {spare_c04_a21oi_1_0 A1 eco13_lc_high_0}
+  {spare_c04_a21oi_1_0 A2 eco13_lc_high_1}
+  {spare_c04_a21oi_1_0 B1 eco13_lc_step_n}
+  {spare_c04_a21oi_1_0 Y eco13_lc_step}
+  {eco__24660_ A eco13_lc_step}
+  {eco__24661_ B eco13_lc_step}
+}
