@@ -7,8 +7,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := isar_target isar_echo
 # Sign-off configurations: both 1.0 levels, the release 1.1 ECO of the top
-# and the release 1.2 spares of both levels
-CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares
+# the release 1.2 spares of both levels and the release 1.3 metal-only change
+CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares isar_echo_metal
 
 # A checkout or copy gives every file a new date. Unchanged files get their
 # earlier dates back, so that a stage is redone only when an input's content
@@ -21,6 +21,12 @@ ECO_SOURCE := build/eco/src
 ECO_DIR := build/isar_echo_eco
 ECO_MODULE := isar_intake
 ECO_INSTANCE := u_intake
+
+# RELEASE 1.3
+# The release 1.1 and 1.3 patches applied to another copy, and the folder of
+# the metal-only change of the top
+ECO13_SOURCE := build/eco13/src
+METAL_DIR := build/isar_echo_metal
 
 # RELEASE 1.2
 # Spare clusters: the reach from a register to its cluster, half of it for
@@ -50,7 +56,8 @@ include tools/flow.mk
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
-        spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares
+        spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
+        eco13-source eco13-bench metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -65,6 +72,8 @@ help:
 	@echo "make eco          the release 1.1 ECO of the top on the routed 1.0 layout"
 	@echo "make eco-bench    the testbench's twelve runs on the patched RTL"
 	@echo "make spares       the release 1.2 spare cells of both levels on their released layouts"
+	@echo "make metal        the release 1.3 metal-only change on the routed 1.2 top"
+	@echo "make eco13-bench  the testbench's twelve runs on the release 1.3 RTL"
 	@echo "make views        the hand-off views of each level under build/views"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
@@ -77,8 +86,9 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-eco-model-test: eco-source
+eco-model-test: eco-source eco13-source
 	cd build/eco/src && $(PYTHON) model/test_model.py
+	cd $(ECO13_SOURCE) && $(PYTHON) model/test_model.py
 
 model:
 	murphi/run.sh
@@ -104,6 +114,9 @@ fourstate-netlists: build/isar_echo/final.def build/isar_target/final.def
 
 eco-bench: eco-source
 	build/eco/src/tb/run_bench.sh
+
+eco13-bench: eco13-source
+	$(ECO13_SOURCE)/tb/run_bench.sh
 
 # OWN CHECKS
 check-512x64:
@@ -201,12 +214,43 @@ flat-timing-spares:
 	FLAT_OUT=build/owncheck/flat_spares scripts/flat_timing.sh build/isar_echo_spares/final.v build/isar_target_spares/final.v \
 	    'build/owncheck/spef/isar_echo_spares_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
 
+# The same checks on the release 1.3 layout. Cluster c04's spares that the
+# change takes are no longer spares, so the spare check leaves them out.
+METAL_USED := $(shell sed -n 's/^ *{\(spare_c[0-9]*_[a-z0-9_]*\) .*/\1/p' flow/isar_echo/late_count_hold.tcl | sort -u)
+
+check-floorplan-metal: $(METAL_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(METAL_DIR)/final.def --config flow/isar_echo/config.mk \
+	    $(addprefix --lef ,$(SPARE_LEFS_isar_echo)) $(call SPARE_CHECK_ARGS,build/isar_echo_spares,isar_echo) \
+	    $(addprefix --used ,$(METAL_USED))
+
+scan-flush-metal: $(METAL_DIR)/final.def build/isar_target_spares/final.def
+	$(PYTHON) scripts/scan_flush.py isar_echo $(METAL_DIR)/final.v build/isar_target_spares/final.v --name isar_echo_metal
+
+fourstate-metal: $(METAL_DIR)/final.def build/isar_target_spares/final.def eco13-source
+	FOURSTATE_OUT=build/owncheck/fourstate_metal tools/fourstate.sh --rtl $(ECO13_SOURCE)
+	FOURSTATE_OUT=build/owncheck/fourstate_metal tools/fourstate.sh $(METAL_DIR)/final.v build/isar_target_spares/final.v
+
+flat-timing-metal:
+	mkdir -p build/owncheck/spef
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    ln -sfn ../../signoff/isar_echo_metal/parasitics/$$corner.spef build/owncheck/spef/isar_echo_metal_$${corner%%_*}.spef; \
+	done
+	FLAT_OUT=build/owncheck/flat_metal scripts/flat_timing.sh $(METAL_DIR)/final.v build/isar_target_spares/final.v \
+	    'build/owncheck/spef/isar_echo_metal_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
+
+# Masks that the metal-only change touched: layers whose shapes differ
+# between the 1.2 and 1.3 GDS
+metal-masks: $(METAL_DIR)/final.gds build/isar_echo_spares/final.gds
+	$(PYTHON_EXE) scripts/gds_layers_diff.py build/isar_echo_spares/final.gds $(METAL_DIR)/final.gds \
+	    --out $(METAL_DIR)/masks.txt
+
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
 	             fourstate fourstate-netlists flat-timing \
 	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
-	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares; do \
+	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
+             check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
@@ -223,10 +267,10 @@ early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
 # The spares configurations judge the design files of isar_target and
 # isar_echo-eco, whose bench, coverage and mutants run above them, so CI
 # checks their lock and design only.
-CI_FULL_CONFIGS := isar_target isar_echo isar_echo_eco
+CI_FULL_CONFIGS := isar_target isar_echo isar_echo_eco isar_echo_metal
 CI_LAYOUT_CONFIGS := isar_target_spares isar_echo_spares
 
-ci-signoff: eco-source
+ci-signoff: eco-source eco13-source
 	for level in $(CI_FULL_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	        --out build/signoff/$$level.ci -j $(SIGNOFF_CORES); \
@@ -276,6 +320,11 @@ ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   build/isar_target/abstract/isar_target_slow.lib
 
 eco-source: $(ECO_SOURCE)/.done
+eco13-source: $(ECO13_SOURCE)/.done
+
+$(ECO13_SOURCE)/.done: $(wildcard eco/*.patch eco/1.3/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
+	scripts/eco_source.sh $(ECO13_SOURCE) eco eco/1.3
+	touch $@
 
 $(ECO_SOURCE)/.done: $(wildcard eco/*.patch) scripts/eco_source.sh $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py)
 	scripts/eco_source.sh $(ECO_SOURCE)
@@ -304,11 +353,12 @@ eco-check:
 
 signoff:
 	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views \
-	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares
+	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares build/eco13 $(METAL_DIR)
 	$(MAKE) --no-print-directory platform synth layout-final
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory spares
+	$(MAKE) --no-print-directory metal
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -327,11 +377,12 @@ release:
 # is missing or empty fails the target.
 VIEW_CORNERS := slow typ fast
 
-# The views of both levels come from their release 1.2 databases.
+# The partition's views come from its release 1.2 database, the top's from
+# its release 1.3 database.
 VIEW_SOURCE_isar_target := build/isar_target_spares
-VIEW_SOURCE_isar_echo := build/isar_echo_spares
+VIEW_SOURCE_isar_echo := $(METAL_DIR)
 
-views: build/isar_target_spares/final.def build/isar_echo_spares/final.def abstract-isar_target_spares abstract-isar_echo \
+views: build/isar_target_spares/final.def $(METAL_DIR)/final.def abstract-isar_target_spares abstract-isar_echo \
        views-isar_target views-isar_echo
 	for level in $(LEVELS); do \
 	    folder=build/views/$$level; \

@@ -603,6 +603,9 @@ def check_spares(report, layout, masters, arguments):
         if match and match.group(2) != "clock_leaf" and match.group(2) != "clock_branch":
             members[match.group(1)].append((name, match.group(2), component))
     unknown = sorted(set(members) - set(clusters))
+    missing = [name for name in arguments.used if name not in layout["components"]]
+    report.check(not missing, f"{len(arguments.used)} spares taken by a change, all in the layout"
+                 + (f"; missing: {', '.join(missing[:4])}" if missing else ""))
     report.check(not unknown, f"{len(clusters)} clusters in the plan, every spare in one of them"
                  + (f"; not planned: {', '.join(unknown[:4])}" if unknown else ""))
 
@@ -632,7 +635,7 @@ def check_spares(report, layout, masters, arguments):
             distance = abs(cx - x) + abs(cy - y)
             if distance > arguments.spare_radius:
                 far.append(f"{name} {distance:.1f} um")
-            if kind in mix:
+            if kind in mix and name not in arguments.used:
                 _, low, high = mix[kind]
                 for pin in low + high:
                     net = netlist.pin_net.get((name, pin))
@@ -650,6 +653,8 @@ def check_spares(report, layout, masters, arguments):
             if kind in ("tielo", "tiehi"):
                 pin = "L_LO" if kind == "tielo" else "L_HI"
                 net = netlist.pin_net.get((tie_name, pin))
+                if arguments.used and (net is None or not netlist.loads.get(net)):
+                    continue  # a tie whose pins a change took
                 if net is None or not 0 < len(netlist.loads.get(net, [])) <= 8:
                     bad_ties.append(f"{tie_name} drives {len(netlist.loads.get(net, [])) if net else 0} pins")
         if points:
@@ -718,6 +723,7 @@ def main():
     parser.add_argument("--control-reach", type=float, default=150.0, help="um, for control registers")
     parser.add_argument("--control", action="append", default=[], help="instance prefix of control logic")
     parser.add_argument("--group", action="append", default=[], help="registers that need one cluster near all")
+    parser.add_argument("--used", action="append", default=[], help="a spare that a change has taken into the design")
     arguments = parser.parse_args()
 
     report = Report()
