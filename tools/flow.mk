@@ -62,9 +62,9 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
 # Scripts of the stages after placement are left out of the floorplan's inputs.
 LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
 LAYOUT_LATE_isar_echo = flow/isar_echo/antennas.tcl flow/isar_echo/link_tree.tcl flow/isar_echo/eco.tcl \
-  flow/isar_echo/abstract.tcl
+  flow/isar_echo/abstract.tcl flow/isar_echo/late_count_hold.tcl
 LAYOUT_LATE_COMMON = flow/common/report_placed.tcl flow/common/clock_tree.tcl flow/common/eco.tcl flow/common/functional_eco.tcl \
-  flow/common/view_netlist.tcl flow/common/view_sdc.tcl flow/common/spare_cells.tcl
+  flow/common/view_netlist.tcl flow/common/view_sdc.tcl flow/common/spare_cells.tcl flow/common/metal_eco.tcl
 LAYOUT_HOOKS_isar_target = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_target),$(wildcard flow/isar_target/*.tcl flow/common/*.tcl))
 LAYOUT_HOOKS_isar_echo = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),$(wildcard flow/isar_echo/*.tcl flow/common/*.tcl))
 
@@ -291,11 +291,32 @@ $(SPARE_PARTITION_VIEWS) &: $(SPARE_PARTITION_DIR)/final.odb flow/isar_target/ab
 abstract-isar_target_spares: $(SPARE_PARTITION_VIEWS)
 spares: spares-isar_target abstract-isar_target_spares spares-isar_echo
 
+# RELEASE 1.3 METAL-ONLY CHANGE
+# The edits take spares of the routed 1.2 top; the stage adds no cell and
+# routes only the changed nets, in a flow variant of its own.
+.PHONY: metal
+metal: $(METAL_DIR)/final.def $(ECO13_SYNTH)
+
+$(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.gds &: build/isar_echo_spares/final.odb \
+  flow/common/metal_eco.tcl flow/isar_echo/late_count_hold.tcl $(SPARE_INPUTS_isar_echo)
+	mkdir -p $(METAL_DIR)/reports
+	$(call layout_flow,isar_echo) FLOW_VARIANT=metal $(SPARE_FLOW_isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_metal_eco METAL_DB=$(abspath build/isar_echo_spares/final.odb) \
+	  METAL_SDC=$(abspath build/isar_echo_spares/final.sdc) METAL_EDITS=$(CURDIR)/flow/isar_echo/late_count_hold.tcl \
+	  METAL_REPORT_DIR=$(abspath $(METAL_DIR)/reports)
+	$(call layout_flow,isar_echo) FLOW_VARIANT=metal $(SPARE_FLOW_isar_echo) do-6_report do-gds
+	for view in odb def v spef sdc gds; do \
+	  cp $(call layout_results,isar_echo,metal)/6_final.$$view $(METAL_DIR)/final.$$view; \
+	done
+	cp $(call layout_logs,isar_echo,metal)/6_0_metal_eco.log $(METAL_DIR)/metal_eco.log
+	cp $(call layout_logs,isar_echo,metal)/6_report.log $(METAL_DIR)/final_report.log
+	$(call layout_picture,$(METAL_DIR)/final.def,$(METAL_DIR)/final.png,$(SPARE_LEFS_isar_echo))
+
 # TOP VIEWS
-# The top's own LEF and Liberty for chip integration, from the release 1.2
+# The top's own LEF and Liberty for chip integration, from the release 1.3
 # database, each corner in a session of its own, with the partition's 1.2
 # views.
-TOP_VIEW_SOURCE := build/isar_echo_spares
+TOP_VIEW_SOURCE := $(METAL_DIR)
 TOP_VIEW_DIR := $(TOP_VIEW_SOURCE)/abstract
 TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
