@@ -57,7 +57,7 @@ include tools/flow.mk
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-        eco13-source eco13-bench metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks
+        eco13-source eco13-bench metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -244,13 +244,21 @@ metal-masks: $(METAL_DIR)/final.gds build/isar_echo_spares/final.gds
 	$(PYTHON_EXE) scripts/gds_layers_diff.py build/isar_echo_spares/final.gds $(METAL_DIR)/final.gds \
 	    --out $(METAL_DIR)/masks.txt
 
+# The mask comparison must fail where cells were added (1.1 against 1.2).
+metal-masks-fails: build/isar_echo_eco/final.gds build/isar_echo_spares/final.gds
+	mkdir -p build/owncheck/masks_bad
+	if $(PYTHON_EXE) scripts/gds_layers_diff.py build/isar_echo_eco/final.gds build/isar_echo_spares/final.gds \
+	    --out build/owncheck/masks_bad/masks.txt; then \
+	    echo "metal-masks-fails: the comparison passed a change of base layers"; exit 1; fi
+	grep -E '^placed cells of the top: .* [1-9][0-9]* differ' build/owncheck/masks_bad/masks.txt
+
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
 	             fourstate fourstate-netlists flat-timing \
 	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
 	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-             check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks; do \
+             check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \

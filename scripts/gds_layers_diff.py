@@ -14,6 +14,9 @@ NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "Metal2
          125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
 
 
+CELL_PREFIXES = ("sg13g2_", "RM_IHPSG13_", "isar_")
+
+
 def shapes_of(layout, cell, index):
     return sorted(str(shape) for shape in cell.shapes(index).each())
 
@@ -61,11 +64,37 @@ def main():
     lines.append(f"cells below the top that differ: {len(changed_cells)}"
                  + (f" ({', '.join(changed_cells[:5])})" if changed_cells else ""))
 
-    # Placed cells of the top: a changed placement changes base layers
-    placed = [sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in top.each_inst())
+    # Placed cells of the top: a changed placement changes base layers. The
+    # via arrays of the routing are cells of the GDS too, and count as the
+    # layers that they hold.
+    def is_placed_cell(name):
+        return name.startswith(CELL_PREFIXES)
+
+    placed = [sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in top.each_inst()
+                     if is_placed_cell(layout.cell(inst.cell_index).name))
               for layout, top in zip(layouts, tops)]
     moved = len(set(placed[0]) ^ set(placed[1]))
     lines.append(f"placed cells of the top: {len(placed[0])} and {len(placed[1])}, {moved} differ")
+    via_layers = {}
+    vias = []
+    for layout, top in zip(layouts, tops):
+        counted = {}
+        for inst in top.each_inst():
+            cell = layout.cell(inst.cell_index)
+            if is_placed_cell(cell.name):
+                continue
+            if cell.name not in via_layers:
+                via_layers[cell.name] = tuple(sorted(
+                    NAMES.get(layout.get_info(index).layer, str(layout.get_info(index).layer))
+                    for index in layout.layer_indexes() if not cell.shapes(index).is_empty()))
+            key = f"{cell.name} {inst.cplx_trans}"
+            counted[key] = counted.get(key, 0) + 1
+        vias.append(counted)
+    via_changes = {}
+    for key in set(vias[0]) | set(vias[1]):
+        if vias[0].get(key, 0) != vias[1].get(key, 0):
+            for layer in via_layers[key.split()[0]]:
+                via_changes[layer] = via_changes.get(layer, 0) + abs(vias[0].get(key, 0) - vias[1].get(key, 0))
 
     # Shapes of the top cell, layer by layer
     keys = set()
@@ -85,6 +114,10 @@ def main():
             name = NAMES.get(layer, str(layer))
             touched.append(f"{name} ({layer}/{datatype})")
             lines.append(f"layer {name} {layer}/{datatype}: {removed} shapes removed, {added} added")
+    for layer, count in sorted(via_changes.items()):
+        lines.append(f"via cells holding {layer}: {count} placed or removed")
+        if f"{layer}" not in " ".join(touched):
+            touched.append(layer)
     lines.append(f"touched layers: {len(touched)}: {', '.join(touched) if touched else 'none'}")
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
