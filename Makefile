@@ -57,7 +57,7 @@ include tools/flow.mk
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-        eco13-source eco13-bench metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
+        eco13-source eco13-bench eco13-cross metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -117,6 +117,11 @@ eco-bench: eco-source
 
 eco13-bench: eco13-source
 	$(ECO13_SOURCE)/tb/run_bench.sh
+
+# The 1.1 bench fails on the 1.3 RTL at the hold test alone, and the 1.3
+# bench fails on the 1.1 RTL.
+eco13-cross:
+	scripts/eco13_cross.sh build/eco13/cross
 
 # OWN CHECKS
 check-512x64:
@@ -258,7 +263,7 @@ own-checks:
 	             fourstate fourstate-netlists flat-timing \
 	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
 	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-             check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails; do \
+             eco13-cross check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
