@@ -240,7 +240,8 @@ flat-timing-metal:
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    ln -sfn ../../signoff/isar_echo_metal/parasitics/$$corner.spef build/owncheck/spef/isar_echo_metal_$${corner%%_*}.spef; \
 	done
-	FLAT_OUT=build/owncheck/flat_metal scripts/flat_timing.sh $(METAL_DIR)/final.v build/isar_target_spares/final.v \
+	FLAT_OUT=build/owncheck/flat_metal FLAT_THROUGH='u_intake.late_count* u_intake.late_step eco13_lc_*' \
+	    scripts/flat_timing.sh $(METAL_DIR)/final.v build/isar_target_spares/final.v \
 	    'build/owncheck/spef/isar_echo_metal_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
 
 # Masks that the metal-only change touched: layers whose shapes differ

@@ -49,6 +49,7 @@ for mode in func shift; do
     # RESULT
     line=$(grep -E "^FLAT $mode $corner setup " "$log" | tail -n 1)
     boundary=$(grep -E "^FLAT boundary $mode $corner " "$log" | tail -n 1)
+    through=$(grep -E "^FLAT through $mode $corner " "$log" | tail -n 1)
     verdict=PASS
     # A warning can mean a constraint that matched nothing, so it fails the run too.
     # OpenROAD's notice that its hierarchical link is new (ORD-0011) is the one exception.
@@ -72,6 +73,7 @@ for mode in func shift; do
     [ "$verdict" = PASS ] || failed=$((failed + 1))
     summary+=("${line:-FLAT $mode $corner no result}  $verdict")
     [ -n "$boundary" ] && summary+=("  ${boundary}")
+    [ -n "$through" ] && summary+=("  ${through}")
   done
 done
 

@@ -174,6 +174,23 @@ proc flat_worst { check pins } {
 
 report_checks -path_delay max -through $boundary -format end -digits 3
 report_checks -path_delay min -through $boundary -format end -digits 3
+# Worst paths through the nets that a change touched (FLAT_THROUGH)
+set through_names [flat_setting through ""]
+if { $through_names ne "" } {
+  set through {}
+  foreach pattern $through_names {
+    set nets [get_nets -quiet $pattern]
+    if { [llength $nets] == 0 } {
+      flat_fail "no net matches $pattern"
+    }
+    lappend through {*}$nets
+  }
+  foreach check {max min} name {setup hold} {
+    report_checks -path_delay $check -through $through -group_path_count $path_count \
+      -format full_clock_expanded -digits 3 > ${stem}_through_$name.rpt
+  }
+  puts "FLAT through $mode $corner setup [flat_ns [flat_worst max $through]] hold [flat_ns [flat_worst min $through]]"
+}
 puts "reports in ${stem}_*.rpt"
 puts "FLAT boundary $mode $corner setup [flat_ns [flat_worst max $boundary]] hold [flat_ns [flat_worst min $boundary]]"
 puts "FLAT $mode $corner setup [flat_ns [sta::worst_slack_cmd max]] hold [flat_ns [sta::worst_slack_cmd min]]"
