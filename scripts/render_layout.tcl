@@ -27,6 +27,10 @@ proc render { resolution path } {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Cells named by RENDER_HIGHLIGHT, the spare cells for one, show in colour
+  if { [info exists ::env(RENDER_HIGHLIGHT)] && $::env(RENDER_HIGHLIGHT) ne "" } {
+    select -type Inst -name $::env(RENDER_HIGHLIGHT) -highlight 1
+  }
   save_image -resolution $resolution $path
 }
 
