@@ -47,7 +47,7 @@ layout_def = ODB_FILE=$(1) DEF_FILE=$(2) \
   $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
 layout_picture = RENDER_DEF=$(CURDIR)/$(1) RENDER_PNG=$(CURDIR)/$(2) \
-  RENDER_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
+  RENDER_LEFS="$(3)" RENDER_HIGHLIGHT="$(4)" QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) scripts/render_layout.tcl
 
 LAYOUT_LEFS_isar_target = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
@@ -269,7 +269,7 @@ $(3)/final.odb $(3)/final.def $(3)/final.gds &: $(3)/clusters.tcl $(2)/final.odb
 	done
 	cp $(call layout_logs,$(1),spares)/6_0_spares.log $(3)/spares.log
 	cp $(call layout_logs,$(1),spares)/6_report.log $(3)/final_report.log
-	$(call layout_picture,$(3)/final.def,$(3)/final.png,$(SPARE_LEFS_$(1)))
+	$(call layout_picture,$(3)/final.def,$(3)/final.png,$(SPARE_LEFS_$(1)),spare_*)
 endef
 
 $(eval $(call SPARE_LEVEL,isar_target,build/isar_target,$(SPARE_PARTITION_DIR)))
@@ -310,7 +310,7 @@ $(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.gds &: build/is
 	done
 	cp $(call layout_logs,isar_echo,metal)/6_0_metal_eco.log $(METAL_DIR)/metal_eco.log
 	cp $(call layout_logs,isar_echo,metal)/6_report.log $(METAL_DIR)/final_report.log
-	$(call layout_picture,$(METAL_DIR)/final.def,$(METAL_DIR)/final.png,$(SPARE_LEFS_isar_echo))
+	$(call layout_picture,$(METAL_DIR)/final.def,$(METAL_DIR)/final.png,$(SPARE_LEFS_isar_echo),spare_*)
 
 # TOP VIEWS
 # The top's own LEF and Liberty for chip integration, from the release 1.3
