@@ -57,7 +57,7 @@ include tools/flow.mk
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-        eco13-source eco13-bench eco13-cross metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
+        eco13-source eco13-bench eco13-cross eco13-mutants metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -122,6 +122,10 @@ eco13-bench: eco13-source
 # bench fails on the 1.1 RTL.
 eco13-cross:
 	scripts/eco13_cross.sh build/eco13/cross
+
+# Mutants of the 1.3 step line; survivors must be proved equal to the patch
+eco13-mutants: eco13-source
+	scripts/eco13_mutants.sh $(ECO13_SOURCE) build/eco13/mutants
 
 # OWN CHECKS
 check-512x64:
