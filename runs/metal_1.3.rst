@@ -37,8 +37,9 @@ model self-test (1.3)                      12 of 12 pass; the 1.1 model fails tw
 
 ``make eco13-cross`` runs the second and third rows and was seen to fail
 with the 1.0 intake in place of 1.3's. ``make eco13-mutants`` runs the
-fourth and proves the survivors equal with Yosys (``equiv_induct``), a
-proof that fails on the 0xFFFE mutant. A read in the same cycle as a count
+fourth and proves the survivors equal with Yosys (``equiv_induct``). It
+was seen to fail with the bench cut to ``workload`` alone, where the 0xFFFE
+mutant survives and is not proved equal. A read in the same cycle as a count
 cannot be made at the ports, because a read is answered from its word 1,
 when the intake is in a packet; the hold test reads right behind a
 descriptor held for about four cycles (the model's estimate, not measured).

@@ -2,7 +2,7 @@
 # Single-token mutants of the release 1.3 step line, each through the twelve
 # bench runs of the 1.3 tree: eco13_mutants.sh SOURCE FOLDER
 # A mutant that no run kills passes only if Yosys proves it equal to the
-# patched intake.
+# patched intake. MUTANT_ONLY (names) and MUTANT_RUNS (runs) narrow a trial.
 set -u
 cd "$(dirname "$0")/.."
 source=$1
@@ -10,6 +10,7 @@ out=$2
 original="      if (late_step && late_count != 16'hFFFF) begin"
 runs=(workload behind core_reset link_reset framing reply_stall clip angles two_targets random
       "reply_stall +test_mode" "short_reset +test_mode")
+[ -z "${MUTANT_RUNS:-}" ] || read -r -a runs <<< "$MUTANT_RUNS"
 rm -rf "$out"
 mkdir -p "$out"
 grep -qxF "$original" "$source/rtl/isar_intake.sv" || { echo "MUTANTS FAIL no step line in $source"; exit 1; }
@@ -38,6 +39,14 @@ mutants=(
   "bit_and|late_step & late_count != 16'hFFFF"
   "lt|late_step && late_count < 16'hFFFF"
 )
+
+if [ -n "${MUTANT_ONLY:-}" ]; then
+  chosen=()
+  for item in "${mutants[@]}"; do
+    [[ " $MUTANT_ONLY " == *" ${item%%|*} "* ]] && chosen+=("$item")
+  done
+  mutants=("${chosen[@]}")
+fi
 
 mutate() {
   local name=$1 condition=$2
