@@ -132,3 +132,24 @@ What was not run
   holds metal fill. The flow's fill step passes the routed database through
   unchanged, so the chip's fill and density check must cover the block.
 - DRC inside the kit's SRAMs, which the check treats as black boxes.
+
+Partition, release 1.2
+----------------------
+
+The variant signoff/isar_target_spares_extra.toml runs the drc check with
+the extra rules on the partition's 1.2 layout (spare cells), built by
+078dced, whose layout is that of the sign-off run of 31862ed::
+
+    signoff run signoff/isar_target_spares_extra.toml --only drc --out build/signoff/isar_target_spares_extra -j 4
+
+It took 1,062 s (18 minutes), ran all 862 rules and found no marker. The
+database and the GDS agreed shape for shape.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1062 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The extra rules were not run on the top's 1.2 or 1.3 layouts. At the top
+they stay as recorded above for the 1.0 layout.

@@ -249,3 +249,36 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 in 681 of 862 rules
      - -
      - drc_extra_rules.rst
+   * - release 1.2 spares, first trial (7da2784 to b97970b)
+     - isar_target, isar_echo
+     - spares routed; partition sign-off passed but for the goal on
+       rerouted nets (no trial behind it yet); top killed after LVS
+     - +0.110 / -
+     - 0
+     - +0.054 / -
+     - -
+     - 0 (router)
+     - 343,771 / -
+     - spares_1.2.rst
+   * - release 1.2 spares, clock-policy trials (partition, 078dced)
+     - isar_target
+     - clocks and slack: clock skew 0.212 ns with new leaves at the
+       clusters, 0.189 ns with new leaves beside the buffers they copy
+     - +0.110
+     - 0
+     - +0.054 / +0.064
+     - -
+     - -
+     - -
+     - spares_1.2.rst
+   * - release 1.3 metal-only trial (e7f928f on the 1.2 layouts of 078dced)
+     - isar_echo
+     - metal stage routed clean; sign-off --only without decks: frozen
+       (base layers, TopVia1 to TopMetal2), equiv, rtl, slack pass
+     - +0.554
+     - 0
+     - +0.061
+     - -
+     - 0 (router)
+     - as 1.2
+     - metal_1.3.rst
