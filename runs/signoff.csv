@@ -29,6 +29,36 @@ isar_echo-eco,setup_slack_ns,0.558312
 isar_echo-eco,synth_cells,24688
 isar_echo-eco,timed_endpoints,20606
 isar_echo-eco,wire_length_um,1.97546e+06
+isar_echo-metal,bench_echo_latency_cycles,1024
+isar_echo-metal,bench_pulse_cycles,512
+isar_echo-metal,cell_area_um2,547615
+isar_echo-metal,core_area_um2,1.15915e+07
+isar_echo-metal,die_area_um2,1.17109e+07
+isar_echo-metal,excepted_endpoints,884
+isar_echo-metal,exceptions,20
+isar_echo-metal,hold_slack_ns,0.061497
+isar_echo-metal,max_delays_ns,8
+isar_echo-metal,period_ns,8.51
+isar_echo-metal,power_mw,70.2826
+isar_echo-metal,setup_slack_ns,0.554379
+isar_echo-metal,synth_cells,24696
+isar_echo-metal,timed_endpoints,20742
+isar_echo-metal,wire_length_um,1.9977e+06
+isar_echo-spares,bench_echo_latency_cycles,1024
+isar_echo-spares,bench_pulse_cycles,512
+isar_echo-spares,cell_area_um2,547615
+isar_echo-spares,core_area_um2,1.15915e+07
+isar_echo-spares,die_area_um2,1.17109e+07
+isar_echo-spares,excepted_endpoints,884
+isar_echo-spares,exceptions,20
+isar_echo-spares,hold_slack_ns,0.061317
+isar_echo-spares,max_delays_ns,8
+isar_echo-spares,period_ns,8.51
+isar_echo-spares,power_mw,70.2822
+isar_echo-spares,setup_slack_ns,0.560176
+isar_echo-spares,synth_cells,24688
+isar_echo-spares,timed_endpoints,20742
+isar_echo-spares,wire_length_um,1.99702e+06
 isar_target,bench_echo_latency_cycles,1024
 isar_target,bench_pulse_cycles,512
 isar_target,cell_area_um2,336001
@@ -43,3 +73,17 @@ isar_target,setup_slack_ns,0.092575
 isar_target,synth_cells,16378
 isar_target,timed_endpoints,12678
 isar_target,wire_length_um,1.09127e+06
+isar_target-spares,bench_echo_latency_cycles,1024
+isar_target-spares,bench_pulse_cycles,512
+isar_target-spares,cell_area_um2,343890
+isar_target-spares,core_area_um2,1.33749e+06
+isar_target-spares,die_area_um2,1.37747e+06
+isar_target-spares,excepted_endpoints,0
+isar_target-spares,exceptions,2
+isar_target-spares,hold_slack_ns,0.063867
+isar_target-spares,period_ns,8.51
+isar_target-spares,power_mw,11.5934
+isar_target-spares,setup_slack_ns,0.110187
+isar_target-spares,synth_cells,16378
+isar_target-spares,timed_endpoints,12750
+isar_target-spares,wire_length_um,1.10027e+06
