@@ -57,7 +57,7 @@ include tools/flow.mk
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-        eco13-source eco13-bench eco13-cross eco13-mutants metal check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
+        eco13-source eco13-bench eco13-cross eco13-mutants metal metal-figures check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -205,6 +205,10 @@ spare-figures:
 	$(PYTHON) scripts/compare_reports.py build/signoff/isar_target/report.json build/signoff/isar_target_spares/report.json
 	$(PYTHON) scripts/compare_reports.py build/signoff/isar_echo_eco/report.json build/signoff/isar_echo_spares/report.json
 	$(PYTHON) scripts/power_split.py build/signoff/isar_target_spares/power/instances.tsv build/signoff/isar_echo_spares/power/instances.tsv
+
+# 1.2 and 1.3 figures of the top from the sign-off reports
+metal-figures:
+	$(PYTHON) scripts/compare_reports.py build/signoff/isar_echo_spares/report.json build/signoff/isar_echo_metal/report.json
 
 scan-flush-spares: build/isar_target_spares/final.def build/isar_echo_spares/final.def
 	$(PYTHON) scripts/scan_flush.py isar_target build/isar_target_spares/final.v --name isar_target_spares
