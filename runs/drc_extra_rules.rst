@@ -137,19 +137,24 @@ Partition, release 1.2
 ----------------------
 
 The variant signoff/isar_target_spares_extra.toml runs the drc check with
-the extra rules on the partition's 1.2 layout (spare cells), built by
-078dced, whose layout is that of the sign-off run of 31862ed::
+the extra rules on the partition's 1.2 layout (spare cells). It ran on the
+layout that ``make signoff`` of 5230a38 built on a clean clone (final DEF
+sha256 1403ac26...), in that clone after its sign-off had ended, beside a
+release run::
 
     signoff run signoff/isar_target_spares_extra.toml --only drc --out build/signoff/isar_target_spares_extra -j 4
 
-It took 1,062 s (18 minutes), ran all 862 rules and found no marker. The
+It took 1,267 s (21 minutes), ran all 862 rules and found no marker. The
 database and the GDS agreed shape for shape.
 
 ::
 
-    PASS  drc          3 of 3 items passed, 1062 s
+    PASS  drc          3 of 3 items passed, 1267 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
             note: density was not checked
+
+An earlier run on the trial layout of 078dced took 1,062 s, with the same
+result.
 
 The extra rules were not run on the top's 1.2 or 1.3 layouts. At the top
 they stay as recorded above for the 1.0 layout.

@@ -112,3 +112,62 @@ corner on every path through the changed nets, so no spare buffer was
 needed. The own checks on the trial layout passed: the spare check with the
 ten taken spares left out, the scan flush through all 32 chains, the
 four-state check of the 1.3 RTL and netlist, and the cross check.
+
+Sign-off
+--------
+
+``make signoff`` on a clean clone of 5230a38 (``SIGNOFF_CORES=14``; the
+run is described in runs/spares_1.2.rst) rebuilt the 1.3 top from the
+checkout. Its final DEF (sha256 4f22342f...) is that of the trial. The
+metal stage's configuration took 49 minutes::
+
+    PASS  frozen       11 of 11 items passed, 321 s
+    PASS  lvs          12 of 12 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 2927 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS isar_echo-metal: 31 passed; not applicable: rebuilt, faults, record
+
+[frozen] found 0 changes of base layers, ports, pins, pin order, outline,
+placement and clock tree, and 0 on TopVia1, TopMetal1, TopVia2 and
+TopMetal2. The goals measured 0 cells added, removed, moved and resized and
+32 nets rerouted (at most 40). equiv and rtl compared the layout with the
+synthesized 1.3 RTL (24,696 cells), and bench, coverage (100% of lines) and
+mutants (90%) ran the 1.3 testbench.
+
+``make metal-figures`` sets the figures of the two sign-off reports side
+by side:
+
+============================  ================  ===============
+figure                        isar_echo-spares  isar_echo-metal
+============================  ================  ===============
+setup slack, func, slow (ns)  +0.560            +0.554
+hold slack, worst (ns)        +0.061            +0.061
+hold slack, func, fast (ns)   +0.068            +0.068
+clock skew, slow (ns)         0.178             0.178
+port skew, slow (ns)          0.080             0.080
+clock latency, slow (ns)      3.075             3.075
+placed cells                  32,595            32,595
+cell area (um2)               547,615           547,615
+wire length (um)              1,997,024         1,997,701
+power at the workload (mW)    70.282            70.283
+clock network power (mW)      7.439             7.439
+leakage (uW)                  7.895             7.895
+static IR drop (%)            0.085             0.085
+============================  ================  ===============
+
+The top's worst setup path is the same in both runs
+(``u_link_fifo.read_bin[2]`` to ``u_intake.reply_entry[7]``, the reply
+multiplexer of the intake, in which ``LATE_COUNT`` is one input) and lost
+6 ps of slack; which of the rerouted wires slowed it was not looked into.
+Hold, skew, latency and power are unchanged in the third digit, and the
+wire grew by 677 um.
+
+The same run's own checks passed on the 1.3 layout (``OWN eco13-cross``,
+``check-floorplan-metal``, ``scan-flush-metal``, ``fourstate-metal``,
+``flat-timing-metal``, ``metal-masks`` and ``metal-masks-fails`` PASS).
+Flat timing with the sign-off's parasitics of the 1.3 top and the 1.2
+partitions gave the trial's figures on the paths through the changed nets
+(+2.864 ns setup at the slow corner, +0.187 ns hold at the fast corner),
++0.110 ns setup and +0.051 ns hold over the whole block, and +0.877 ns
+setup and +0.179 ns hold on the boundary paths.

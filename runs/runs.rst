@@ -282,3 +282,26 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (router)
      - as 1.2
      - metal_1.3.rst
+   * - releases 1.2 and 1.3, make signoff (5230a38, configurations in the
+       order spares, metal, 1.0, 1.1)
+     - all six
+     - SIGNOFF PASS for isar_target, isar_echo, isar_echo-eco,
+       isar_target-spares, isar_echo-spares and isar_echo-metal; 24 own
+       checks pass, views
+     - +0.110 / +0.560 / +0.554 (1.2 partition / 1.2 top / 1.3 top)
+     - 0
+     - +0.064 / +0.061 / +0.061
+     - -
+     - 0 (DRC and router)
+     - 343,890 / 547,615 / 547,615
+     - spares_1.2.rst, metal_1.3.rst
+   * - extra DRC rules, 1.2 partition (layout of the 5230a38 sign-off run)
+     - isar_target
+     - drc with the kit's extra rules, 862 rules, no marker, 1,267 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - as 1.2
+     - drc_extra_rules.rst
