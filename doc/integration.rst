@@ -3,6 +3,7 @@ ISAR echo generator integration notes
 
 .. |run| replace:: release 1.0 run of dfc3ccf
 .. |run11| replace:: release 1.1 run of d4899df
+.. |run13| replace:: sign-off run of 5230a38
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
@@ -15,14 +16,106 @@ clocks, and runs at a line length of 32 points. The function, clocks and
 floorplan are specified in plan.rst, and the ports, packets and registers in
 interface.rst.
 
-Release 1.1 changes the top by a functional ECO (see Release 1.1 below),
-and the top's views come from the ECO database. Figures of the ECO come
+Release 1.2 adds spare cells to both levels (see Spare cells below), and
+release 1.3 stops ``LATE_COUNT`` at 0xFFFF by a metal-only change of the top
+that uses them. The partition's views come from its 1.2 database and the
+top's from its 1.3 database. Figures of 1.2 and 1.3 come from the |run13|,
+``make signoff`` on a clean clone of that commit (runs/spares_1.2.rst,
+runs/metal_1.3.rst). Release 1.1 changes the top by a functional ECO (see
+Release 1.1 below). Figures of the ECO come
 from the |run11|. Every other measured figure in these notes comes from the
 |run|, ``make release`` on a clean clone of that commit, which rebuilt both levels to GDS,
 ran the top's hold ECO and gave SIGNOFF PASS at both levels under the
 release bars (runs/release_1.0.rst). Its final DEF files and recorded
 figures are the same as those of the earlier release runs of 22b93b5 and
 671f8dd. Each table names the run that its figures come from.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one register: ``LATE_COUNT`` (0x05) holds at 0xFFFF
+instead of wrapping (interface.rst, Late descriptors). Nothing else changes
+at any port. The change was made on the routed 1.2 top in metal only, with
+ten spares of cluster c04 (change_1.3.rst), which now serve the fix and are
+no longer free:
+
+=====================================  =========================================
+spares now in use                      function
+=====================================  =========================================
+``spare_c04_nand3_1_0`` to ``_3``,     first level of the 16-bit all-ones
+``spare_c04_nand2_1_0``, ``_1``        compare of ``late_count``
+``spare_c04_nor3_1_0``, ``_1``         second level
+``spare_c04_inv_1_0``                  complement of ``u_intake.late_step``
+``spare_c04_a21oi_1_0``                the gated step into the counter
+=====================================  =========================================
+
+The change needs nine masks, Metal1 to Metal5 and Via1 to Via4. Every base
+layer and TopVia1 to TopMetal2 are those of 1.2 (``make metal-masks``). The
+block's GDS holds no metal fill, so the chip's fill must be made again on
+the changed layers. Cluster c04 keeps its other 14 spares, its two flops
+among them, and every other cluster is untouched.
+
+=========================================  ==================  ==================
+figure                                     1.2 top             1.3 top
+=========================================  ==================  ==================
+setup slack, func, slow (ns)               +0.560              +0.554
+hold slack, worst (ns)                     +0.061              +0.061
+hold slack, func, fast (ns)                +0.068              +0.068
+clock skew, slow (ns)                      0.178               0.178
+port skew, slow (ns)                       0.080               0.080
+clock latency, slow (ns)                   3.075               3.075
+placed cells                               32,595              32,595
+cell area (um2)                            547,615             547,615
+wire length (um)                           1,997,024           1,997,701
+power at the workload (mW)                 70.282              70.283
+clock network power (mW)                   7.439               7.439
+leakage (uW)                               7.895               7.895
+static IR drop (%)                         0.085               0.085
+=========================================  ==================  ==================
+
+Both columns come from the |run13|. The change moved no clock arrival:
+the mean arrivals at the slow corner are those of 1.2 (3.004 ns on
+``core_clk``, 3.075 ns on ``link_clk``), and the 1.3 sign-off passed the
+same port budgets. Flat timing with the partitions gives +2.864 ns of setup
+(slow) and +0.187 ns of hold (fast) on every path through the changed nets
+(runs/metal_1.3.rst).
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels (see Spare cells below) and
+changes no function. Every start cell keeps its place, size and
+connections, except that the spare flops join scan chains and the clock
+tree, and the scan chains grow by two flops for each cluster.
+
+==================================  ============  ============  ============  ============
+figure                              1.0           1.2           1.1 top       1.2 top
+                                    partition     partition
+==================================  ============  ============  ============  ============
+setup slack, func, slow (ns)        +0.093        +0.110        +0.558        +0.560
+hold slack, worst (ns)              +0.064        +0.064        +0.061        +0.061
+hold slack, func, fast (ns)         +0.064        +0.064        +0.068        +0.068
+clock skew, slow (ns)               0.180         0.189         0.159         0.178
+port skew, slow (ns)                0.086         0.098         0.076         0.080
+clock latency, slow (ns)            1.342         1.344         3.074         3.075
+placed cells                        20,015        20,636        31,409        32,595
+cell area (um2)                     336,001       343,890       532,412       547,615
+wire length (um)                    1,091,266     1,100,270     1,975,458     1,997,024
+power at the workload (mW)          11.313        11.593        68.508        70.282
+clock network power (mW)            3.151         3.249         7.116         7.439
+leakage (uW)                        4.951         5.050         7.700         7.895
+static IR drop (%)                  0.114         0.114         0.060         0.085
+==================================  ============  ============  ============  ============
+
+All columns come from the |run13|, which judged the 1.0 partition and the
+1.1 top again on layouts byte-equal to their releases'. The spares add
+about 0.26 mW to each partition and 0.61 mW to the top's own logic at the
+workload (an estimate at the typical corner): the spare flops, whose clock
+pins toggle, take 0.18 mW and 0.33 mW of it, the clock buffers that serve
+them 0.08 mW and 0.28 mW, and the tied gates nothing in the third digit.
+Their leakage is 0.10 uW a partition and 0.20 uW at the top (``make
+spare-figures``). The port budgets below are those of 1.0, and
+the 1.2 sign-off of each level passed them.
 
 Release 1.1
 -----------
@@ -162,9 +255,11 @@ view that cannot be built fails the target, and views are never committed.
    * - file
      - contents and what it is made from
    * - ``LEVEL.odb``
-     - final database of the level: the partition after routing and filler
-       cells, the top after its hold ECO (``make eco-top``, 5 hold buffers
-       in the |run|) and the functional ECO of release 1.1 (``make eco``)
+     - final database of the level: the partition after routing, filler
+       cells and the spare cells of release 1.2 (``make spares``), the top
+       after its hold ECO (``make eco-top``, 5 hold buffers in the |run|),
+       the functional ECO of release 1.1 (``make eco``), the spare cells of
+       release 1.2 and the metal-only change of release 1.3 (``make metal``)
    * - ``LEVEL.gds``
      - layout, the flow's merge of the final database with the kit's cell
        and SRAM layouts, and at the top also with ``isar_target.gds``
@@ -695,24 +790,28 @@ Scan
 The block has full scan in 32 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. The pin table above gives the pins,
 with each partition's chains below that partition and the top's own just
-east of the clock and reset pins. The lengths are those that the scan flush traced in
-the final netlists of the |run11|.
+east of the clock and reset pins. The lengths are those of the 1.3 top and
+the 1.2 partition, as the floorplan check traced them on the layouts of the
+|run13|.
 
 ========  ======================================  ==========  =====================
 bits      chains                                  clock in    flops a chain
                                                   func
 ========  ======================================  ==========  =====================
-0 to 5    6 in ``u_target0``                      core_clk    457, bit 5 458
-6 to 11   6 in ``u_target1``                      core_clk    457, bit 11 458
-12 to 17  6 in ``u_target2``                      core_clk    457, bit 17 458
-18 to 23  6 in ``u_target3``                      core_clk    457, bit 23 458
-24 to 30  7 in the top's core logic               core_clk    565 (24), 547 (25 to
-                                                              27), 548 (28 to 30)
-31        1 in the top's link side                link_clk    635
+0 to 5    6 in ``u_target0``                      core_clk    471, 463, 459, 461,
+                                                              463, 462
+6 to 11   6 in ``u_target1``                      core_clk    as bits 0 to 5
+12 to 17  6 in ``u_target2``                      core_clk    as bits 0 to 5
+18 to 23  6 in ``u_target3``                      core_clk    as bits 0 to 5
+24 to 30  7 in the top's core logic               core_clk    573, 557, 553, 551,
+                                                              550, 556, 572
+31        1 in the top's link side                link_clk    641
 ========  ======================================  ==========  =====================
 
-All 15,457 scan flops of the block lie on these chains (2,743 in each
-partition), and no plain flop is left. Release 1.1 added 18 to chain 24. A chain holds at most 800 flops,
+All 15,669 scan flops of the block lie on these chains (2,779 in each
+partition), and no plain flop is left. Release 1.1 added 18 to chain 24,
+and release 1.2 the spare flops, two for each cluster, next to each other
+(Spare cells). A chain holds at most 800 flops,
 never mixes clock domains and never ends on a synchronizer's first stage.
 The scan flush checks the first two rules on the final netlists and the
 floorplan check the third on the placed layouts. The flow stitches each

@@ -1,6 +1,107 @@
 Release notes
 =============
 
+1.3
+---
+
+Release 1.3 stops ``LATE_COUNT`` at 0xFFFF instead of wrapping, by a
+metal-only change of the routed 1.2 top that uses ten spare cells of
+release 1.2. It is commit a03e5bb, tagged ``v1.3``, together with release
+1.2, since one ``make signoff`` builds and judges both.
+
+What changed
+~~~~~~~~~~~~
+
+- ``LATE_COUNT`` holds at 0xFFFF until a core reset (interface.rst, Late
+  descriptors). Which descriptors count, the cycle of a count, the resets
+  and the reads are those of release 1.1. Nothing else changes at any port,
+  and ``ID`` is the same as in 1.1 and 1.2.
+- The change takes ten spares of cluster c04 (integration.rst, Release
+  1.3) and needs nine masks, Metal1 to Metal5 and Via1 to Via4. Every base
+  layer and TopVia1 to TopMetal2 are those of 1.2.
+- The top's views come from the 1.3 database, the partition's from 1.2.
+- eco/1.3/ holds the patches of the intake RTL, the model and the cases,
+  which the build applies after release 1.1's under ``build/eco13/``.
+
+Sign-off
+~~~~~~~~
+
+``isar_echo-metal`` judges the change with the locked isar_echo limits,
+against the synthesized 1.3 RTL, under [frozen] base layers, ports, pins,
+pin order, outline, placement and clock tree and the layers TopVia1 to
+TopMetal2, with no cell added, removed, moved or resized. ``make signoff`` on a clean
+clone of 5230a38 gave SIGNOFF PASS for it (31 checks) and for the five
+other configurations, with the figures that a03e5bb records: setup +0.554
+ns (1.2: +0.560), hold +0.061 ns, clock skew 0.178 ns and port skew 0.080
+ns as in 1.2, 32 nets rerouted (at most 40), power at the workload 70.28
+mW (runs/metal_1.3.rst).
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make release`` on a clean clone of a03e5bb had not ended when this entry
+  was written.
+- A capture cycle through the new gates is not simulated; the sign-off's
+  equivalence check judges their function, and capture patterns made for
+  1.2 do not hold for the count flops.
+- A host cannot tell 1.3 from 1.1 or 1.2 by ``ID``.
+- The open items of 1.2 stand.
+
+1.2
+---
+
+Release 1.2 adds spare cells to both levels, so that later fixes can be made
+in metal only once the base masks are ordered. It changes no function. It is
+commit a03e5bb, tagged ``v1.2``.
+
+What changed
+~~~~~~~~~~~~
+
+- 18 clusters in the partition and 34 at the top, each of 24 spares (INV,
+  BUF of two drives, NAND2/3, NOR2/3, AOI21, OAI21, XOR2, XNOR2, MUX2,
+  delay cells and two scan flops with reset), eight tie cells and two
+  antenna diodes (change_1.2.rst, integration.rst, Spare cells). Every
+  register lies within 300 um of a cluster, and control registers within
+  150 um.
+- The spare flops hang on the clock tree and lie in the scan chains, which
+  grow by two flops for each cluster (integration.rst, Scan).
+- The partition's views come from its 1.2 database; the 1.0 top keeps the
+  1.0 partition views, and ``make`` still rebuilds the 1.0 and 1.1 final
+  DEF files byte for byte.
+
+Sign-off
+~~~~~~~~
+
+``isar_target-spares`` and ``isar_echo-spares`` judge the spares with the
+locked limits of each level, under [frozen] ports, pins, pin order, outline
+and placement from the 1.0 partition and the 1.1 top. ``make signoff`` on a
+clean clone of 5230a38 gave SIGNOFF PASS for both (30 and 31 checks):
+
+- cells added 585 in the partition (at most 666) and 1,118 at the top (at
+  most 1,258), none removed or moved; nets rerouted 354 (at most 450) and
+  636 (at most 850);
+- partition: setup +0.110 ns (1.0: +0.093), hold +0.064 ns, clock skew
+  0.189 ns (0.180), power 11.59 mW (11.31);
+- top: setup +0.560 ns (1.1: +0.558), hold +0.061 ns, clock skew 0.178 ns
+  (0.159), power 70.28 mW with the four partitions (68.51).
+
+runs/spares_1.2.rst gives every figure before and after.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make release`` on a clean clone of a03e5bb had not ended when this entry
+  was written.
+- The kit's extra DRC rules ran on the 1.2 partition (862 rules, no marker;
+  runs/drc_extra_rules.rst). They were not run on the 1.2 top; at the top they stay as recorded for 1.0
+  (runs/drc_extra_rules.rst).
+- The spares are 2.3% of the partition's logic cells and 2.8% of the top's,
+  above the usual 1%, because the reach sets their number.
+- A fix larger than one cluster, a hold miss over a whole bus, and a fix
+  that needs an SRAM, a clock gate or a synchronizer are not metal-only
+  (change_1.2.rst, Limits).
+- The open items of 1.1 stand.
+
 1.1
 ---
 
