@@ -326,7 +326,8 @@ been run yet, or do not pass yet.
      - serious
      - change_1.2.rst: only the counter's own loads move; the scan input
        stays on the flop's Q.
-     - release 1.3: scan flush on its layout (open until 1.3 is built)
+     - ``make scan-flush-metal``: 32 chains of the 1.3 layout flushed in
+       the sign-off run of 5230a38 (runs/metal_1.3.rst)
    * - 12.2
      - The reach derivation added a NAND2 rising slope to a NOR2 rising slope,
        edges that never meet on one path, left out the slow input edge at the
@@ -363,7 +364,9 @@ been run yet, or do not pass yet.
      - serious
      - The intake's own cluster stands within the control reach as a second
        source of cells; the 1.3 fix is tried on the 1.2 top before 1.3.
-     - release 1.3 trial (open until 1.3 is built)
+     - ``isar_echo-metal`` slack and flat timing through the changed nets
+       (+2.864 ns setup, +0.187 ns hold) in the sign-off run of 5230a38
+       (runs/metal_1.3.rst)
    * - 12.6
      - A spare flop could take the wrong one of the top's four resets.
      - minor
@@ -435,7 +438,8 @@ been run yet, or do not pass yet.
      - serious
      - change_1.3.rst corrected; the stage routes every net whose pins
        change whole, ``late_step`` among them.
-     - ``isar_echo-metal`` lvs and equiv (open until its run)
+     - ``isar_echo-metal`` lvs and equiv, passed in the sign-off run of 5230a38
+       (runs/metal_1.3.rst)
    * - 13.2
      - The plan did not say what happens to metal fill over the new wires.
      - minor
@@ -449,15 +453,15 @@ been run yet, or do not pass yet.
      - Mutants proved equal to the patch are listed with the proof; every
        other one must be killed.
      - mutant run of the 1.3 bench: 19 of 21 killed, ``&`` for ``&&`` and
-       ``<`` for ``!=`` proved equal by Yosys (runs/metal_1.3.rst, open
-       until written)
+       ``<`` for ``!=`` proved equal by Yosys (runs/metal_1.3.rst)
    * - 13.4
      - No rule for a change that needs Metal4.
      - minor
      - A first trial touched Metal1 to Metal5 and Via1 to Via4, because the
        router routes a changed net whole; the plan names nine masks and
        keeps TopVia1 to TopMetal2.
-     - ``isar_echo-metal`` frozen with the unchanged layers (open)
+     - ``isar_echo-metal`` frozen with the unchanged layers, passed in
+       the sign-off run of 5230a38; ``make metal-masks`` (runs/metal_1.3.rst)
    * - 13.5
      - interface.rst still said the count wraps, and ``ID`` cannot tell the
        releases apart.
@@ -471,11 +475,14 @@ been run yet, or do not pass yet.
      - minor
      - The equivalence check judges their function; capture is not
        simulated (change_1.3.rst, Tests).
-     - ``isar_echo-metal`` equiv and rtl (open); capture simulation open
+     - ``isar_echo-metal`` equiv and rtl, passed in the sign-off run of 5230a38;
+       capture simulation open
    * - 13.7
      - The plan's delay figure was for another gate chain, and the other
        paths from the count nets were not mentioned.
      - minor
      - Replaced with an estimate for the fix's own chain (0.8 to 0.9 ns at
        the slow corner), marked as such; the run gives the routed slack.
-     - ``isar_echo-metal`` slack (open)
+     - ``isar_echo-metal`` slack, passed in the sign-off run of 5230a38 (+0.554 ns
+       setup, +0.061 ns hold), and flat timing through the changed nets
+       (+2.864 ns, runs/metal_1.3.rst)
