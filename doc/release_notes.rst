@@ -34,13 +34,13 @@ clone of 5230a38 gave SIGNOFF PASS for it (31 checks) and for the five
 other configurations, with the figures that a03e5bb records: setup +0.554
 ns (1.2: +0.560), hold +0.061 ns, clock skew 0.178 ns and port skew 0.080
 ns as in 1.2, 32 nets rerouted (at most 40), power at the workload 70.28
-mW (runs/metal_1.3.rst).
+mW (runs/metal_1.3.rst). ``make release`` on a clean clone of a03e5bb
+gave SIGNOFF PASS for all six under the release bars, every figure
+compared with that record.
 
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make release`` on a clean clone of a03e5bb had not ended when this entry
-  was written.
 - A capture cycle through the new gates is not simulated; the sign-off's
   equivalence check judges their function, and capture patterns made for
   1.2 do not hold for the count flops.
@@ -85,13 +85,13 @@ clean clone of 5230a38 gave SIGNOFF PASS for both (30 and 31 checks):
 - top: setup +0.560 ns (1.1: +0.558), hold +0.061 ns, clock skew 0.178 ns
   (0.159), power 70.28 mW with the four partitions (68.51).
 
-runs/spares_1.2.rst gives every figure before and after.
+``make release`` on a clean clone of a03e5bb passed them under the
+release bars, records compared. runs/spares_1.2.rst gives every figure
+before and after.
 
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make release`` on a clean clone of a03e5bb had not ended when this entry
-  was written.
 - The kit's extra DRC rules ran on the 1.2 partition (862 rules, no marker;
   runs/drc_extra_rules.rst). They were not run on the 1.2 top; at the top they stay as recorded for 1.0
   (runs/drc_extra_rules.rst).

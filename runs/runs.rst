@@ -305,3 +305,14 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0
      - as 1.2
      - drc_extra_rules.rst
+   * - releases 1.2 and 1.3, make release (a03e5bb)
+     - all six
+     - SIGNOFF PASS for all six under --release, records compared; 24 own
+       checks pass, views
+     - +0.110 / +0.560 / +0.554
+     - 0
+     - +0.064 / +0.061 / +0.061
+     - -
+     - 0 (DRC and router)
+     - as above
+     - spares_1.2.rst

@@ -110,6 +110,16 @@ and ``isar_echo-spares`` 41, most of it in the top's DRC::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS isar_echo-spares: 31 passed; not applicable: rebuilt, faults, record
 
+The whole run took 4 h 04 min (19:38 to 23:42). It had the machine alone
+until 21:22, when the release run below started beside it. Its parts:
+builds 9 minutes, ``isar_target-spares`` 4, ``isar_echo-spares`` 41,
+``isar_echo-metal`` 49, ``isar_target`` 4, ``isar_echo`` 51 and
+``isar_echo-eco`` 49 (both beside the release run), the 24 own checks 31
+and the views 1. Alone on the machine the whole run would take about
+3 h 45 min (the parts above, with about 45 minutes for each of the two tops
+that shared the machine), under four hours, so one target still judges
+every configuration.
+
 The goals and the [frozen] items:
 
 =========================  ===================  ===================
@@ -134,6 +144,37 @@ at the top, slews at most 70.9 ps and 83.9 ps, both at spare flops).
 The structure check found nothing to list: tied inputs, unconnected
 outputs and the diodes are not among its findings, so no ``[[allow]]`` was
 written for the spares.
+
+Release run
+-----------
+
+``make release`` on a clean clone of a03e5bb, which adds to 5230a38 only
+the 44 figures that the run above recorded for the three new
+configurations, with ``SIGNOFF_CORES=8`` and the configurations in the
+order ``isar_target_spares isar_target isar_echo_spares isar_echo_metal
+isar_echo isar_echo_eco``. It started at 21:22, beside the sign-off run.
+To keep both within the machine's 48 GB, a top configuration of either
+run was started only once the other run's top had passed its lvs check,
+since a top's run holds about 25 GB until then and 18 GB after; the peak
+was 45.3 GB. Its final DEF files of all six configurations are byte-equal
+to those of the sign-off run. Under ``--release`` each figure is compared
+with runs/signoff.csv::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS isar_target-spares: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS isar_target: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo-spares: 32 passed; not applicable: rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo-metal: 32 passed; not applicable: rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo-eco: 32 passed; not applicable: rebuilt, faults
+
+All 24 own checks passed, and ``make views`` wrote the 11 view files of
+each level. The run ended with exit status 0 at 01:23.
 
 Start against 1.2
 -----------------

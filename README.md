@@ -65,7 +65,10 @@ layouts (the 512x64 search, the floorplan, scan and spare-reach checks, the
 scan flushes through all 32 chains, the four-state checks on the RTL and
 the netlists, the ECO's removed-cell list, flat timing of every top with
 its partitions, the 1.1 and 1.3 benches on each other's RTL, and the masks
-of the metal-only change). `make release` on a clean clone of a03e5bb, which adds only those records, had not ended at this commit. The 1.0 and 1.1 RTL and layout
+of the metal-only change). `make release` on a clean clone of a03e5bb, which adds only those
+records, gave SIGNOFF PASS for all six configurations under the release
+bars, every figure compared with the record, and all own checks passed
+(runs/spares_1.2.rst). The 1.0 and 1.1 RTL and layout
 scripts are unchanged, `make` still rebuilds the 1.0 and 1.1 final DEF
 files byte-equal to their releases', and the 1.1 and 1.3 changes live in
 eco/ as patches that the build applies to copies under build/.
@@ -145,8 +148,9 @@ floorplan check, and `signoff run --early` on both levels.
 | `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
 
-`make signoff` takes about three and a half hours on 14 cores; `CONFIGS`
-on its command line sets the order in which the configurations are judged.
+`make signoff` takes about 3 h 45 min on 14 cores alone on the machine
+(runs/spares_1.2.rst); `CONFIGS` on its command line sets the order in
+which the configurations are judged.
 
 Needed tools: the project's sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
