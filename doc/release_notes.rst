@@ -169,7 +169,7 @@ corner, an estimate).
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The kit's extra DRC rules at the top: a second run from a session's start on the rebuilt 1.0 layout finished seven of nine groups (681 of 862 rules) with no marker, and extra 0 and extra 4 had not ended after more than five hours (runs/drc_extra_rules.rst).
+- The kit's extra DRC rules at the top: a second run on the rebuilt 1.0 layout finished seven of nine groups (681 of 862 rules) with no marker, and extra 0 and extra 4 had not ended after more than five hours (runs/drc_extra_rules.rst).
 - The kit's extra DRC rules were not run on the ECO layout. The ECO
   changes only standard cells and their wiring in the rows around the
   intake, with the same cells, rules and router as 1.0.

@@ -86,7 +86,7 @@ both levels (the partition's from 1.2, the top's from 1.3), and flat timing.
 
 Open, and not judged by the sign-off run:
 
-- The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run from a session's start on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than five hours (runs/drc_extra_rules.rst). They were not run on the 1.1, 1.2 or 1.3 top. The partition's runs (1.0 and 1.2) passed with no marker.
+- The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than five hours (runs/drc_extra_rules.rst). They were not run on the 1.1, 1.2 or 1.3 top. The partition's runs (1.0 and 1.2) passed with no marker.
 - The kit's density rules were not run, because the GDS holds no metal
   fill. The chip's fill and density check must cover the block, and after
   the 1.3 change the fill of Metal1 to Metal5 must be made again.
