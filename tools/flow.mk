@@ -150,7 +150,7 @@ eco-$(1): build/$(1)/final.odb flow/$(1)/eco.tcl flow/common/eco.tcl
 
 build/$(1)/floorplan_check.txt: build/$(1)/placed.def flow/$(1)/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $$< --config flow/$(1)/config.mk \
-	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) > $$@.tmp || (cat $$@.tmp; exit 1)
+	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) $(FLOORPLAN_CHECK_ARGS_$(1)) > $$@.tmp || (cat $$@.tmp; exit 1)
 	mv $$@.tmp $$@
 endef
 
@@ -337,3 +337,76 @@ $(TOP_VIEWS) &: $(TOP_VIEW_SOURCE)/final.odb flow/isar_echo/abstract.tcl $(SPARE
 # The hand-off views of both levels come from their release 1.2 databases.
 $(eval $(call LEVEL_VIEWS,isar_target,$(SPARE_PARTITION_DIR),))
 $(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE),$(SPARE_FLOW_isar_echo)))
+
+# RELEASE 1.4 COMPACT TOP
+# The 1.3 netlist in the compact outline, with the 1.2 partition, through
+# the stages of a level, the hold ECO on the sign-off's parasitics and the
+# spare stage, each into a folder of its own.
+COMPACT := isar_echo_compact
+COMPACT_ECO_DIR := build/isar_echo_compact_eco
+COMPACT_SPARE_DIR := build/isar_echo_compact_spares
+COMPACT_PARASITICS := build/signoff/isar_echo_compact_timing/parasitics
+
+LAYOUT_NETLIST_isar_echo_compact ?= $(ECO13_SYNTH)
+LAYOUT_SDC_isar_echo_compact ?= constraints/isar_echo_func.sdc
+LAYOUT_SKEW_isar_echo_compact ?= 0.1
+LAYOUT_LEFS_isar_echo_compact = $(SPARE_LEFS_isar_echo)
+LAYOUT_HOOKS_isar_echo_compact = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LATE_isar_echo),\
+  $(wildcard flow/isar_echo_compact/*.tcl flow/isar_echo/*.tcl flow/common/*.tcl))
+
+$(eval $(call LAYOUT_LEVEL,isar_echo_compact,flow/isar_echo/config.mk $(SPARE_INPUTS_isar_echo),flow/isar_echo/antennas.tcl,$(SPARE_PARTITION_DIR)/final.gds,flow/isar_echo/link_tree.tcl))
+
+$(COMPACT_ECO_DIR)/final.odb $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.gds &: build/$(COMPACT)/final.odb \
+  $(COMPACT_PARASITICS)/.done flow/isar_echo/eco.tcl flow/common/eco.tcl
+	mkdir -p $(COMPACT_ECO_DIR)
+	$(call layout_flow,$(COMPACT)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$(abspath $(call layout_results,$(COMPACT)))/6_final.odb \
+	  ECO_SDC=$(abspath $(call layout_results,$(COMPACT)))/6_final.sdc \
+	  ECO_PARASITICS=$(abspath $(COMPACT_PARASITICS)) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)"
+	$(call layout_flow,$(COMPACT)) FLOW_VARIANT=eco do-6_report do-gds
+	for view in odb def v spef sdc gds; do \
+	  cp $(call layout_results,$(COMPACT),eco)/6_final.$$view $(COMPACT_ECO_DIR)/final.$$view; \
+	done
+	cp $(call layout_logs,$(COMPACT),eco)/6_0_eco.log $(COMPACT_ECO_DIR)/eco.log
+	cp $(call layout_logs,$(COMPACT),eco)/6_report.log $(COMPACT_ECO_DIR)/final_report.log
+
+SPARE_FLOW_isar_echo_compact :=
+SPARE_INPUTS_isar_echo_compact := $(SPARE_INPUTS_isar_echo)
+SPARE_LEFS_isar_echo_compact = $(SPARE_LEFS_isar_echo)
+$(eval $(call SPARE_LEVEL,isar_echo_compact,$(COMPACT_ECO_DIR),$(COMPACT_SPARE_DIR)))
+
+# Views of the derivative from its final database, each corner in a session
+# of its own, with the partition's 1.2 views
+COMPACT_VIEW_DIR := $(COMPACT_SPARE_DIR)/abstract
+COMPACT_VIEWS := $(COMPACT_VIEW_DIR)/isar_echo.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(COMPACT_VIEW_DIR)/isar_echo_$(corner).lib)
+
+$(COMPACT_VIEWS) &: $(COMPACT_SPARE_DIR)/final.odb flow/isar_echo/abstract.tcl $(SPARE_PARTITION_VIEWS)
+	mkdir -p $(COMPACT_VIEW_DIR)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(COMPACT_VIEW_DIR)) \
+	  VIEW_DB=$(abspath $(COMPACT_SPARE_DIR)/final.odb) \
+	  VIEW_SPEF=$(abspath $(COMPACT_SPARE_DIR)/final.spef) \
+	  VIEW_SDC=$(abspath $(LAYOUT_SDC_isar_echo)) \
+	  $(call layout_flow,$(COMPACT)) FLOW_VARIANT=spares run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: abstract-isar_echo_compact compact-layout
+abstract-isar_echo_compact: $(COMPACT_VIEWS)
+compact-layout: $(COMPACT_SPARE_DIR)/final.def
+COMPACT_VIEW_FLOW = $(call layout_flow,$(COMPACT)) FLOW_VARIANT=spares
+
+$(COMPACT_SPARE_DIR)/views/isar_echo_power.v: $(COMPACT_SPARE_DIR)/final.odb flow/common/view_netlist.tcl
+	mkdir -p $(@D)
+	$(COMPACT_VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlist.tcl \
+	  RUN_LOG_NAME_STEM=view_netlist VIEW_DB=$(abspath $<) VIEW_NETLIST=$(abspath $@.tmp)
+	mv $@.tmp $@
+
+$(COMPACT_SPARE_DIR)/views/isar_echo_%.sdc: $(COMPACT_SPARE_DIR)/final.odb constraints/isar_echo_%.sdc flow/common/view_sdc.tcl
+	mkdir -p $(@D)
+	$(COMPACT_VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl \
+	  RUN_LOG_NAME_STEM=view_sdc_$* VIEW_DB=$(abspath $<) VIEW_CORNER=slow \
+	  VIEW_SPEF=$(abspath $(COMPACT_SPARE_DIR)/final.spef) \
+	  VIEW_MODE_SDC=$(abspath constraints/isar_echo_$*.sdc) VIEW_SDC=$(abspath $@.tmp)
+	mv $@.tmp $@
