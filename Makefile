@@ -7,8 +7,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := isar_target isar_echo
 # Sign-off configurations: both 1.0 levels, the release 1.1 ECO of the top
-# the release 1.2 spares of both levels and the release 1.3 metal-only change
-CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares isar_echo_metal
+# the release 1.2 spares of both levels, the release 1.3 metal-only change and
+# the release 1.4 compact top
+CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares isar_echo_metal isar_echo_compact
 
 # A checkout or copy gives every file a new date. Unchanged files get their
 # earlier dates back, so that a stage is redone only when an input's content
@@ -48,6 +49,13 @@ SPARE_CONTROL_isar_echo := u_intake u_datapath.u_sequencer u_datapath.u_window_m
 SPARE_GROUP_isar_target :=
 SPARE_GROUP_isar_echo := u_intake.late_
 
+# RELEASE 1.4
+# The compact top takes the spare method of 1.2 with the same reach. The 1.3
+# fix is in its RTL, so no registers get a cluster of their own.
+SPARE_CONTROL_isar_echo_compact := $(SPARE_CONTROL_isar_echo)
+SPARE_GROUP_isar_echo_compact :=
+FLOORPLAN_CHECK_ARGS_isar_echo_compact := --compact
+
 include tools/tools.mk
 include tools/flow.mk
 
@@ -57,7 +65,8 @@ include tools/flow.mk
         signoff signoff-levels eco-top eco-source eco eco-check eco-bench eco-model-test release views clean \
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-        eco13-source eco13-bench eco13-cross eco13-mutants metal metal-figures check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails
+        eco13-source eco13-bench eco13-cross eco13-mutants metal metal-figures check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails \
+        check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -266,13 +275,48 @@ metal-masks-fails: build/isar_echo_eco/final.gds build/isar_echo_spares/final.gd
 	    echo "metal-masks-fails: the comparison passed a change of base layers"; exit 1; fi
 	grep -E '^placed cells of the top: .* [1-9][0-9]* differ' build/owncheck/masks_bad/masks.txt
 
+# The same checks on the release 1.4 compact top
+COMPACT_LEFS = $(SPARE_LEFS_isar_echo)
+
+check-floorplan-compact: $(COMPACT_SPARE_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_SPARE_DIR)/final.def --config flow/isar_echo_compact/config.mk \
+	    $(addprefix --lef ,$(COMPACT_LEFS)) --compact $(call SPARE_CHECK_ARGS,$(COMPACT_SPARE_DIR),isar_echo_compact)
+
+scan-flush-compact: $(COMPACT_SPARE_DIR)/final.def build/isar_target_spares/final.def
+	$(PYTHON) scripts/scan_flush.py isar_echo $(COMPACT_SPARE_DIR)/final.v build/isar_target_spares/final.v --name isar_echo_compact
+
+fourstate-compact: $(COMPACT_SPARE_DIR)/final.def build/isar_target_spares/final.def
+	FOURSTATE_OUT=build/owncheck/fourstate_compact tools/fourstate.sh $(COMPACT_SPARE_DIR)/final.v build/isar_target_spares/final.v
+
+flat-timing-compact:
+	mkdir -p build/owncheck/spef
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    ln -sfn ../../signoff/isar_echo_compact/parasitics/$$corner.spef build/owncheck/spef/isar_echo_compact_$${corner%%_*}.spef; \
+	done
+	FLAT_OUT=build/owncheck/flat_compact scripts/flat_timing.sh $(COMPACT_SPARE_DIR)/final.v build/isar_target_spares/final.v \
+	    'build/owncheck/spef/isar_echo_compact_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
+
+# The compact check must fail on the 2:1 top of 1.3: its die is over the
+# ceiling and its SRAMs stand in a stack.
+compact-check-fails: $(METAL_DIR)/final.def
+	mkdir -p build/owncheck/compact_bad
+	if $(PYTHON) scripts/check_floorplan.py --def $(METAL_DIR)/final.def --config flow/isar_echo_compact/config.mk \
+	    $(addprefix --lef ,$(COMPACT_LEFS)) --compact > build/owncheck/compact_bad/check.txt; then \
+	    echo "compact-check-fails: the check passed the 2:1 top"; exit 1; fi
+	test $$(grep -cE '^FAIL (compact die area|SRAMs in one row)' build/owncheck/compact_bad/check.txt) = 2
+
+# The rebuilt layouts of 1.0 to 1.3 must equal those of their releases.
+release-layouts:
+	sha256sum --check --strict runs/release_layouts.sha256
+
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo scan-flush \
 	             fourstate fourstate-netlists flat-timing \
 	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
 	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
-             eco13-cross check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails; do \
+             eco13-cross check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails \
+             check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
@@ -290,7 +334,7 @@ early: build/isar_target/placed.def $(SYNTH_DIR)/isar_echo/synth.v
 # isar_echo-eco, whose bench, coverage and mutants run above them, so CI
 # checks their lock and design only.
 CI_FULL_CONFIGS := isar_target isar_echo isar_echo_eco isar_echo_metal
-CI_LAYOUT_CONFIGS := isar_target_spares isar_echo_spares
+CI_LAYOUT_CONFIGS := isar_target_spares isar_echo_spares isar_echo_compact
 
 ci-signoff: eco-source eco13-source
 	for level in $(CI_FULL_CONFIGS); do \
@@ -332,6 +376,19 @@ eco-top:
 	$(SIGNOFF) run signoff/isar_echo.toml --only parasitics \
 	    --out build/signoff/isar_echo_timing -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory eco-isar_echo
+
+# RELEASE 1.4 COMPACT TOP
+# Its hold ECO reads the parasitics of a sign-off timing run of the routed
+# layout before it.
+$(COMPACT_PARASITICS)/.done: build/$(COMPACT)/final.def signoff/isar_echo_compact.toml signoff/isar_echo.checks.toml
+	$(SIGNOFF) run signoff/isar_echo_compact.toml --only parasitics -D layout=$(COMPACT) \
+	    --out build/signoff/isar_echo_compact_timing -j $(SIGNOFF_CORES)
+	test -d $(COMPACT_PARASITICS)
+	touch $@
+
+.PHONY: compact compact-timing
+compact-timing: $(COMPACT_PARASITICS)/.done
+compact: $(COMPACT_SPARE_DIR)/final.def
 
 # RELEASE 1.1 ECO
 # The patches apply to a copy of the 1.0 sources. The registers whose next
@@ -375,16 +432,19 @@ eco-check:
 
 signoff:
 	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views \
-	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares build/eco13 $(METAL_DIR)
+	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares build/eco13 $(METAL_DIR) \
+	    build/$(COMPACT) $(COMPACT_ECO_DIR) $(COMPACT_SPARE_DIR)
 	$(MAKE) --no-print-directory platform synth layout-final
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory compact
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-compact || status=1; \
 	exit $$status
 
 # RELEASE
@@ -421,6 +481,23 @@ views: build/isar_target_spares/final.def $(METAL_DIR)/final.def abstract-isar_t
 	    done; \
 	done
 	ls -l build/views/*
+
+# The compact top's views go to a folder of their own. Its cell is named
+# isar_echo like the 2:1 top's, so a chip library holds one of the two.
+COMPACT_VIEW_FILES := isar_echo.odb isar_echo.gds isar_echo.v isar_echo_power.v isar_echo.spef isar_echo.lef \
+  $(foreach c,$(VIEW_CORNERS),isar_echo_$(c).lib) $(foreach m,$(VIEW_MODES),isar_echo_$(m).sdc)
+
+.PHONY: views-compact
+views-compact: $(COMPACT_VIEWS) $(COMPACT_SPARE_DIR)/views/isar_echo_power.v \
+               $(foreach m,$(VIEW_MODES),$(COMPACT_SPARE_DIR)/views/isar_echo_$(m).sdc)
+	rm -rf build/views/isar_echo_compact
+	mkdir -p build/views/isar_echo_compact
+	for view in odb gds v spef; do cp $(COMPACT_SPARE_DIR)/final.$$view build/views/isar_echo_compact/isar_echo.$$view; done
+	cp $(COMPACT_VIEWS) $(COMPACT_SPARE_DIR)/views/isar_echo_power.v $(COMPACT_SPARE_DIR)/views/isar_echo_*.sdc build/views/isar_echo_compact/
+	for view in $(COMPACT_VIEW_FILES); do \
+	    test -s build/views/isar_echo_compact/$$view || { echo "views: isar_echo_compact/$$view is missing or empty"; exit 1; }; \
+	done
+	ls -l build/views/isar_echo_compact
 
 clean:
 	rm -rf build/*

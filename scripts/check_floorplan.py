@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -15,6 +16,8 @@ TOP_ASPECT = (1.95, 2.05)
 CHANNEL_LIMIT_UM = 40.0
 BANK_CHANNEL_UM = (78.0, 86.0)
 NORTH_EDGE_UM = 15.0
+SOUTH_EDGE_UM = 25.0
+COMPACT_DIE_AREA_UM2 = 8.3e6
 CHAIN_LIMIT = 800
 MACRO_ORIENTATIONS = {"N", "FS"}  # R0 and MX
 TOP_LAYER = {PARTITION: "Metal5", TOP: "TopMetal1"}
@@ -165,6 +168,12 @@ def read_config(path):
     except OSError as error:
         raise CheckError(f"cannot read settings {path}: {error}")
     for line in lines:
+        # A variant's settings include its base's from a path beside its own
+        include = re.match(r"^\s*include\s+\$\([A-Z_]+\)/(\S+)\s*$", line)
+        if include:
+            base = os.path.normpath(os.path.join(os.path.dirname(path), include.group(1)))
+            settings.update(read_config(base))
+            continue
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -211,7 +220,7 @@ def covers(outer, inner):
             and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
 
 
-def check_area(report, layout, settings, masters, level):
+def check_area(report, layout, settings, masters, level, compact=False):
     die = [float(v) for v in settings["DIE_AREA"].split()]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     report.check(all(abs(a - b) < 0.01 for a, b in zip(die, layout["die"])),
@@ -242,6 +251,11 @@ def check_area(report, layout, settings, masters, level):
         aspect = height / width
         report.check(PARTITION_ASPECT[0] <= aspect <= PARTITION_ASPECT[1],
                      f"partition aspect {aspect:.3f} within {PARTITION_ASPECT[0]} to {PARTITION_ASPECT[1]}")
+    elif compact:
+        drawn = layout["die"]
+        die_area = (drawn[2] - drawn[0]) * (drawn[3] - drawn[1])
+        report.check(die_area <= COMPACT_DIE_AREA_UM2,
+                     f"compact die area {die_area:.0f} um2 at most {COMPACT_DIE_AREA_UM2:.0f} um2")
     else:
         aspect = (die[2] - die[0]) / (die[3] - die[1])
         report.check(TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
@@ -289,7 +303,7 @@ def check_partition_macros(report, layout, masters, core, halo):
     check_keep_outs(report, layout, masters, [(name, box) for name, box, _ in blocks], halo, core)
 
 
-def check_top_macros(report, layout, masters, core, halo):
+def check_top_macros(report, layout, masters, core, halo, compact=False):
     partitions = []
     srams = []
     for name, component in layout["components"].items():
@@ -313,6 +327,12 @@ def check_top_macros(report, layout, masters, core, halo):
         if partitions:
             report.check(box[3] < min(p[1][1] for p in partitions),
                          f"macro {name} lies in the strip below the partitions")
+    if compact:
+        bottoms = {round(box[1], 2) for _, box, _ in srams}
+        report.check(len(bottoms) == 1 and all(orient == "FS" for _, _, orient in srams)
+                     and all(box[1] - core[1] <= SOUTH_EDGE_UM for _, box, _ in srams),
+                     f"SRAMs in one row along the core's south edge, MX with their pins facing north "
+                     f"(bottoms {sorted(bottoms)}, orientations {sorted({o for _, _, o in srams})})")
     check_keep_outs(report, layout, masters, [(n, b) for n, b, _ in srams + partitions], halo, core)
 
 
@@ -723,6 +743,8 @@ def main():
     parser.add_argument("--control-reach", type=float, default=150.0, help="um, for control registers")
     parser.add_argument("--control", action="append", default=[], help="instance prefix of control logic")
     parser.add_argument("--group", action="append", default=[], help="registers that need one cluster near all")
+    parser.add_argument("--compact", action="store_true",
+                        help="the compact top: a die area ceiling in place of 2:1, SRAMs in a row along the south edge")
     parser.add_argument("--used", action="append", default=[], help="a spare that a change has taken into the design")
     arguments = parser.parse_args()
 
@@ -742,11 +764,11 @@ def main():
         settings = read_config(arguments.config or f"flow/{level}/config.mk")
         halo = float(settings["MACRO_PLACE_HALO"].split()[0])
         print(f"Floorplan check of {level}: {arguments.def_path}")
-        core = check_area(report, layout, settings, masters, level)
+        core = check_area(report, layout, settings, masters, level, arguments.compact)
         if level == PARTITION:
             check_partition_macros(report, layout, masters, core, halo)
         else:
-            check_top_macros(report, layout, masters, core, halo)
+            check_top_macros(report, layout, masters, core, halo, arguments.compact)
         check_pins(report, layout, level, TOP_LAYER[level])
         check_layers(report, settings, layout, level)
         check_scan(report, layout, masters, level)
