@@ -5,7 +5,10 @@ Release 1.4 is a derivative of the top in a smaller outline, at most
 8.3 mm2 of die against the 11.71 mm2 of releases 1.0 to 1.3. It keeps the
 function of release 1.3 (the 1.0 RTL with the 1.1 and 1.3 patches), the
 partition of release 1.2 (its routed database and views, placed four
-times) and every limit of the top. Only the outline, and with it the
+times) and every limit of the top but its outline. The 2:1 outline of
+the top is replaced, for this derivative only, by a ceiling of 8.3 mm2 of
+die (signoff/isar_echo_compact.limits.toml), because at the width of four
+partitions a 2:1 die is 11.71 mm2. Only the outline, and with it the
 places of the top's macros, pins, cells and wires, changes. The 2:1 top of
 1.0 to 1.3 stays as it is, and its layouts are rebuilt byte-equal.
 
@@ -76,7 +79,7 @@ leaves a strip of at most 527 um. The strip must hold:
    219.77 + 60 + 136.97 um high, about 960 um: far too high. Two facing
    pairs side by side need 20 + 219.77 + 60 + 219.77 + 20 = 540 um, over
    the 527 um. One row of four along the south edge, MX so that every pin
-   edge faces north to the logic, needs 20 + 219.77 + 10 = 250 um of
+   edge faces north to the logic, needs 10 + 219.77 + 10 = 240 um of
    height and 3 x 685.49 + 702.83 + 3 x 20 = 2,819 um of width.
 2. The cells: 547,615 um2 in 1.3, a figure that already holds the tree,
    repair, scan, port buffers, partition diodes and 1.2 spares. The
@@ -88,11 +91,15 @@ leaves a strip of at most 527 um. The strip must hold:
 3. Routing: the partition links (4 x 108 pins), the line links to the
    IFFT and the configuration links from the intake run east and west
    along the strip. About 400 nets cross any north-south cut of the strip.
-   Metal3 and Metal5 run east and west at a pitch of 0.42 um; after the
-   global-route adjustments (0.5 on Metal3, 0.15 on Metal5) a band 100 um
-   high has about 400 tracks, so the buses need a band of about 100 um,
-   which the logic band above the SRAM row (about 140 um) and the full
-   height west of it both give.
+   Metal3 and Metal5 run east and west at a pitch of 0.42 um, 238 tracks
+   in 100 um on each. After the global-route adjustments (0.5 on Metal3,
+   0.15 on Metal5) a band 100 um high keeps 119 + 202 = 321 tracks, so the
+   through nets need about 125 um. West of the SRAM row the strip gives
+   390 um. Over the row the band between the SRAM keep-out and the
+   partitions' keep-out is about 150 um (450 tracks), and it also holds
+   the IFFT, accumulator and window logic and the SRAMs' pin escapes, so
+   it is the tightest part of the strip. Metal5 over the SRAMs is shared
+   with the macro grid's stripes (2 um at a pitch of 20 um).
 4. The partitions' keep-out: 10 um under their south edges.
 
 With the SRAM row (about 2,900 x 250 um with halos, 0.70 mm2), the keep-out
@@ -107,10 +114,21 @@ and south) the die is 4,840.8 x 1,587.6 um, 7,685,254 um2: 34.4% less than
 1.3, and 7.4% under the ceiling. The core is (9.6, 7.56) to
 (4,831.2, 1,580.04).
 
-A lower strip is limited by the cells' density: at 360 um the free strip
-would be 51% full, close to the density of 0.55 with no headroom for the
-clusters, and the band above the SRAM row would be 100 um, the least the
-buses need. If the first outline does not place and route, the next one is
+The 416 rows give 46.3% of the free strip, against 46% in the formula.
+A lower strip is limited by the cells' density and by the band over the
+SRAM row:
+
+===========  ==============  ======================
+strip (um)   mean density    band over the SRAMs
+===========  ==============  ======================
+400.7        46.3%           about 150 um
+390.7        48.3%           about 140 um
+380.7        50.5%           about 130 um
+360.0        56%             about 110 um
+===========  ==============  ======================
+
+At 360 um the mean is above the placement density of 0.55, and the band is
+under the 125 um that the through nets need. If the first outline does not place and route, the next one is
 derived from what limited it (congestion map, overflow, worst paths).
 
 The own goal of ``isar_echo_compact`` pins the planned outline:
@@ -121,14 +139,17 @@ Macro placement
 ---------------
 
 The four SRAMs stand in one row along the south edge of the core, MX, with
-their pin edges facing north, 20 um above the core's south edge and 40 um
+their pin edges facing north, one keep-out (10 um) above the core's south
+edge and 40 um
 from its east edge, 20 um apart (twice the 10 um keep-out). From west to
 east: the IFFT delay memory, then windows 0, 1 and 2, so that the three
 windows, which the accumulator reads, adds to and writes back, stand side
 by side at the east end by the echo pins, and the delay memory lies
 nearest the IFFT's line receivers. The row spans about x = 1,972 to
-4,791 um and y = 27.6 to 247.3 um. Each SRAM keeps a hard keep-out of
-10 um.
+4,791 um and y = 15.1 to 234.9 um (on the row grid). Each SRAM keeps a
+hard keep-out of 10 um. The first trial stood the row 20 um above the
+core's edge, as the stack of 1.3 did; lowering it by 10 um widened the
+band over it (runs/compact_1.4.rst).
 
 The cells then find three areas: the full strip west of the row (about
 1,950 x 390 um, link FIFOs, intake, sequencer, line receivers), a band of
@@ -163,10 +184,19 @@ The grid is that of 1.3 (plan.rst, Power grid): TopMetal2 straps east and
 west over the whole die at a pitch of 40 um, fed at both ends, TopMetal1
 straps over the strip, the partitions joined from TopMetal2, and a Metal5
 macro grid over the four SRAMs. The straps keep their length (4,840.8 um);
-there are 1,587.6 / 40 = 39 pairs instead of 60, while the power stays
-that of 1.3 (70.3 mW at the workload, typical corner, an estimate). The
-current in each strap rises by 2,419.2 / 1,587.6 = 1.52, and so does the
-drop along it: from 0.085% in 1.3 to about 0.13%, far within the 1.5% of
+there are 1,587.6 / 40 = 39 pairs instead of 60.
+
+The sign-off holds every TopMetal2 strap at the ideal supply along its
+whole length (integration.rst, Supplies and power), so its figure (0.085%
+in 1.3) is the drop below the straps, which depends on the local current
+density and the grid under it and is expected about as in 1.3. The drop
+along the straps is a hand estimate on top of it. The top's own cells and
+SRAMs draw about 70.3 - 4 x 11.6 = 23.9 mW (19.9 mA at 1.2 V, typical
+corner, an estimate), which now lies under about 10 strap pairs over the
+strip instead of about 31: about 2.0 mA a strap. A strap of 7.0 ohm fed at
+both ends with that current spread along it drops about
+2.0 mA x 7.0 ohm / 8 = 1.75 mV, 0.15%. The straps over the partitions carry
+about 1.3 mA each, as in 1.3. Both together stay far within the 1.5% of
 the top.
 
 Clock
@@ -191,10 +221,22 @@ Scan
 The chains are those of 1.3: 6 in each partition, straight through to
 their ports, 7 in the top's core domain (``scan_in[30:24]``) and 1 in its
 link domain (``scan_in[31]``), stitched by placement after a first global
-placement, at most 800 flops a chain. Partitions 2 and 3 reach their
-south-edge scan pins over about 1 to 2.5 mm of wire; in functional mode
-those pins have a budget of 2.0 ns outside the partitions, and the wire
-needs about 1 ns (below).
+placement, at most 800 flops a chain.
+
+Each partition's scan pins lie 1,084 to 1,116 um from its west edge, at
+the east end of its south edge. With the top's pin groups west of the SRAM
+row, the scan nets run (Manhattan, pin to pin) about 0.9 mm for partition
+0, 1.7 mm for partition 1, 2.2 mm for partition 2 and 3.3 mm for partition
+3, against 1.4 to 2.1 mm in 1.3. In shift mode the period is 40 ns. In
+functional mode the scan pins have 2.0 ns outside the top, and the top's
+wire and the partition's own input path share the rest of the cycle; the
+partition's scan ports had +4.19 ns (scan_in) and +3.78 ns (scan_out) of
+their own in 1.0, so about 1.2 to 1.5 ns of buffered wire for partition 3
+fits. Partition 0's nets get about 0.5 mm shorter, which takes roughly
+0.1 ns from the hold slack of its scan_in paths at the fast corner
+(+0.068 ns inside the partition in 1.3). The hold repair and the hold ECO
+time those ports like every other path, and the sign-off's hold in both
+modes shows the result.
 
 Spare cells
 -----------
@@ -204,9 +246,15 @@ layout: clusters of 430 um2 placed so that every register lies within
 300 um of one and every control register (``u_intake``,
 ``u_datapath.u_sequencer``, ``u_datapath.u_window_manager``) within
 150 um, with 10 um kept in hand for legalization. The 1.3 fix is already
-in the RTL, so no group of registers gets a cluster of its own. The strip
-holds the same registers in a third of the area, so the estimate is fewer
-clusters than the 34 of the 1.2 top, about 25 to 30.
+in the RTL, so no group of registers gets a cluster of its own. The
+count follows from distance, not area. The strip keeps its length of
+4.8 mm but is a third as high, so most clusters reach the whole height, and
+the estimate is about 25 to 35 clusters, against 34 in the 1.2 top. The
+window manager's registers are control registers and follow the windows
+along the row, about 2.1 mm, so they alone may need 5 to 8 clusters. The
+count is not bounded in advance; the plan script derives it from the
+routed layout, and the floorplan check holds every register to its
+reach.
 
 Wire delay of the paths that the outline moves
 ----------------------------------------------
@@ -231,10 +279,19 @@ IFFT and accumulator to the three      about        about          +0.66 ns    +
 windows (read, add, write back)        +-260 um      +-705 um      (window     +0.5 ns
                                        between the   between the   read)
                                        windows' pins windows' pins
-windows to the echo port               under 1 mm    under 0.6 mm  +3.12 ns    +3.2 ns
+window manager to the windows'        about        about          +2.80 ns    +2.4 to
+address, enable and write-data pins    +-260 um      +-705 um      (to         +2.6 ns
+                                                                   windows)
+windows to the echo port               under 1 mm    0.6 mm from   +3.12 ns    +2.6 ns
+                                                     window 2,
+                                                     2.2 mm from
+                                                     window 0
 =====================================  ============  ============  ==========  ==========
 
-The links east and west keep their length, since the partitions keep
+The writes into the windows and the readout to the echo port lengthen as
+the read does, since one register drives or collects the same pin of three
+macros that now lie 705 um apart; they start from far larger slack. The
+links east and west keep their length, since the partitions keep
 their places along the row, and lose up to 800 um north to south. The
 window read path lengthens: in the stack the same data bit of windows 0
 and 2 lay about 520 um apart, and in the row 1,410 um apart, so the read
@@ -258,6 +315,19 @@ How it is made
   spare stage to GDS. It takes the 1.3 top's settings and scripts and sets
   its own outline, macro places and pin places.
 
+Views for chip integration
+--------------------------
+
+The derivative's views are built like those of the 2:1 top (GDS, LEF,
+Liberty of three corners, netlist with and without supply pins, SPEF, SDC
+of each mode) from its final database, each corner in a session of its
+own, into build/views/isar_echo_compact. Its cell keeps the name
+``isar_echo``, because its netlist is the 1.3 synthesis and the sign-off
+judges the RTL top by that name. The two outlines are therefore two
+releases of one cell: a chip library holds the views of one of them,
+taken whole from one folder, never a mix. integration.rst gives the
+derivative's outline, pins, macro and partition places, grid and timing.
+
 Checks
 ------
 
@@ -265,5 +335,11 @@ Checks
 compact limits (signoff/isar_echo_compact.limits.toml) and its own outline
 goal; the own checks run on the compact layout (floorplan and scan, spare
 reach, scan flush of every chain, four-state, flat timing with the four
-1.2 partitions, and the 512x64 search). The kit's extra DRC rules are not
-asked for at this level.
+1.2 partitions, and the 512x64 search). The floorplan check gains a
+compact mode (the die ceiling in place of 2:1, the SRAM row along the
+south edge, pins facing north), which must fail on the 2:1 layout of 1.3.
+Because the compact flow shares scripts with the 2:1 top, ``make
+release-layouts`` compares the rebuilt final DEF files of 1.0 to 1.3 with
+the digests of their releases. The kit's extra DRC rules are not asked for
+at this level and are not run on the derivative; the release notes list
+them as not run.

@@ -13,7 +13,10 @@ plan (change_1.2.rst), which read only that plan, plan.rst, integration.rst
 and the layout pictures before the spare stage was written, and rows 13.1
 to 13.7 from the review of the release 1.3 plan (change_1.3.rst), which
 read only that plan, interface.rst, plan.rst and the spare-cell section of
-integration.rst. Bench runs and scripts are those listed in plan.rst (Verification).
+integration.rst. Rows 14.1 to 14.11 come from the review of the release
+1.4 plan (change_1.4.rst, as first written in 5314106), which read only
+that plan, the requirements, plan.rst, interface.rst and integration.rst.
+Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
 been run yet, or do not pass yet.
@@ -486,3 +489,103 @@ been run yet, or do not pass yet.
      - ``isar_echo-metal`` slack, passed in the sign-off run of 5230a38 (+0.554 ns
        setup, +0.061 ns hold), and flat timing through the changed nets
        (+2.864 ns, runs/metal_1.3.rst)
+   * - 14.1
+     - The plan said every limit of the top is kept, but its die is 3.05:1
+       against the 2:1 of plan.rst, and it did not say which floorplan
+       targets hold the derivative. The floorplan check of the 2:1 top
+       fails it on aspect.
+     - serious
+     - The 2:1 outline is replaced for the derivative only by the locked
+       ceiling of 8.3 mm2, with the reason. The floorplan check gains a
+       compact mode (die ceiling, SRAM row along the south edge, pins
+       facing north) that must fail on the 2:1 layout of 1.3; CI runs lock
+       and design of ``isar_echo_compact``.
+     - ``make check-floorplan-compact``, ``make compact-check-fails``,
+       sign-off goals of ``isar_echo_compact`` (runs/compact_1.4.rst)
+   * - 14.2
+     - The own goal pins 7,685,254 um2 within 1%, about four rows of
+       height; a second outline would need the goal edited after a failed
+       run.
+     - minor
+     - Kept, because the goal pins the planned outline. A new outline
+       changes the plan, the flow setting and the goal in one commit, with
+       the attempt recorded.
+     - sign-off goals of ``isar_echo_compact``; outline attempts in
+       runs/compact_1.4.rst
+   * - 14.3
+     - The plan counted about 400 tracks in a 100 um band; after the
+       global-route adjustments it is 321, and the band over the SRAM row
+       holds the through buses, the IFFT and window logic and the SRAMs'
+       pin escapes at once.
+     - serious
+     - Track budget corrected (about 125 um for the through nets, about
+       150 um over the row). The SRAM row moved down by one keep-out to
+       widen the band.
+     - global route of both outline attempts: 7 and 3 gcell edges over the
+       adjusted capacity, all with free tracks, all in that band; detailed
+       routing with no violation (runs/compact_1.4.rst)
+   * - 14.4
+     - The density at a 360 um strip was given as 51%; by the plan's own
+       formula it is 56%, above the placement density.
+     - minor
+     - Corrected, with a table of density and band height against strip
+       height.
+     - none needed (document)
+   * - 14.5
+     - Only the window read path was estimated. The writes into the
+       windows and the readout from window 0 to the echo port also reach
+       macros 705 um apart, and window 0 lies 2.2 mm from the echo pins.
+     - minor
+     - Both added to the estimate table with their 1.3 slacks.
+     - sign-off slack of ``isar_echo_compact``, worst paths by group in
+       runs/compact_1.4.rst
+   * - 14.6
+     - The IR estimate scaled the sign-off figure, which holds the
+       TopMetal2 straps ideal, and spread the current evenly, while the
+       top's own current now lies under about 10 strap pairs.
+     - minor
+     - The sign-off figure and the hand estimate of the drop along the
+       straps (about 0.15%) are given apart.
+     - sign-off ir of ``isar_echo_compact``; the hand estimate is not a run
+   * - 14.7
+     - The scan nets of partition 3 are 2.2 to 3.3 mm long, and partition
+       0's get shorter, which eats into the hold slack of its scan inputs.
+     - minor
+     - Lengths given from the partition's scan pin offsets; the hold
+       repair and the hold ECO time those ports.
+     - sign-off slack (hold, both modes) and port budgets of
+       ``isar_echo_compact``
+   * - 14.8
+     - The plan said nothing about the derivative's views. With the cell
+       still named ``isar_echo``, a chip library could pair the 2:1 LEF
+       with the compact GDS.
+     - serious
+     - Views built into build/views/isar_echo_compact; a chip library
+       takes one outline's views whole from one folder. integration.rst
+       has a section on the derivative.
+     - ``make views-compact`` in ``make signoff``; integration.rst,
+       Release 1.4
+   * - 14.9
+     - Nothing showed that the shared scripts left the 1.0 to 1.3 layouts
+       unchanged.
+     - minor
+     - ``make release-layouts`` compares the rebuilt final DEF files with
+       the digests of the releases, among the own checks; it fails on a
+       changed DEF.
+     - own checks of ``make signoff``
+   * - 14.10
+     - The spare estimate followed area, but the rule is one of distance,
+       and the window manager's control registers spread along the SRAM
+       row.
+     - minor
+     - The count is derived from the routed layout and not bounded in
+       advance.
+     - spare plan (28 clusters), floorplan check with the spare reach
+       (runs/compact_1.4.rst)
+   * - 14.11
+     - The kit's extra DRC rules are neither asked for nor scheduled on the
+       derivative, a new top layout.
+     - minor
+     - Not run on the derivative, and listed as not run in the release
+       notes and the README.
+     - open: not run
