@@ -4,6 +4,7 @@ ISAR echo generator integration notes
 .. |run| replace:: release 1.0 run of dfc3ccf
 .. |run11| replace:: release 1.1 run of d4899df
 .. |run13| replace:: sign-off run of 5230a38
+.. |run14| replace:: compact build of 13792d7
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
@@ -15,6 +16,11 @@ block contains 20 SRAMs of the kit, has one supply and two asynchronous
 clocks, and runs at a line length of 32 points. The function, clocks and
 floorplan are specified in plan.rst, and the ports, packets and registers in
 interface.rst.
+
+Release 1.4 is a derivative of the block in a smaller outline, 4,840.8 x
+1,587.6 um, with the function of 1.3 and the partition of 1.2 (see Release
+1.4 below). It is a second hard block with the same cell name and ports,
+and a chip takes either it or the 2:1 block.
 
 Release 1.2 adds spare cells to both levels (see Spare cells below), and
 release 1.3 stops ``LATE_COUNT`` at 0xFFFF by a metal-only change of the top
@@ -29,6 +35,103 @@ ran the top's hold ECO and gave SIGNOFF PASS at both levels under the
 release bars (runs/release_1.0.rst). Its final DEF files and recorded
 figures are the same as those of the earlier release runs of 22b93b5 and
 671f8dd. Each table names the run that its figures come from.
+
+Release 1.4
+-----------
+
+The compact top is the 1.3 block laid out again in 7.69 mm2 instead of
+11.71 mm2 (change_1.4.rst). Its function, ports, registers, clocks, resets,
+scan chains, port budgets and partition (the 1.2 database, placed four
+times) are those of 1.3. For the chip it differs in outline, pin places,
+supply straps, clock insertion and timing views. Its views are built by
+``make views-compact`` into build/views/isar_echo_compact, under the same
+cell name ``isar_echo`` as the 2:1 block's, so a chip library takes the
+whole set from one of the two folders and never mixes them. Its figures
+come from the |run14| and its sign-off (runs/compact_1.4.rst).
+
+The die is (0, 0) to (4,840.80, 1,587.60) um, with its core from (9.60,
+7.56) to (4,831.20, 1,580.04) um. The partitions stand R0 along the north
+edge of the core as in 1.3, and the four SRAMs lie in one row along the
+south edge, MX, pins facing north:
+
+=======================================================================  ====================  ===========
+instance                                                                 origin (um)           orientation
+=======================================================================  ====================  ===========
+``u_target0``                                                            (9.60, 408.24)        R0
+``u_target1``                                                            (1,224.96, 408.24)    R0
+``u_target2``                                                            (2,440.32, 408.24)    R0
+``u_target3``                                                            (3,655.68, 408.24)    R0
+``u_datapath.u_ifft.g_pair[0].u_first.g_ram_delay.u_delay_ram.u_macro``  (1,971.84, 15.12)     MX
+``u_datapath.u_window_manager.g_window[0].u_window.u_macro``             (2,694.24, 15.12)     MX
+``u_datapath.u_window_manager.g_window[1].u_window.u_macro``             (3,399.36, 15.12)     MX
+``u_datapath.u_window_manager.g_window[2].u_window.u_macro``             (4,104.48, 15.12)     MX
+=======================================================================  ====================  ===========
+
+The pins keep their edges, layers, shapes and pitch (see Outline and pins),
+and move along the edges into the strip. West and east pins stand below
+the partitions' keep-out, south pins west of the SRAM row:
+
+=====  ==========================================  ===  =======  =========  =========
+edge   ports                                       dir  layer    first um   last um
+=====  ==========================================  ===  =======  =========  =========
+west   ``reply_valid``, ``reply_last``             out  Metal3   87.36      89.88
+west   ``reply_data[0]`` to ``[31]``               out  Metal3   92.40      170.52
+west   ``reply_ready``                             in   Metal3   173.04     173.04
+west   ``link_valid``, ``link_last``               in   Metal3   237.30     239.82
+west   ``link_data[0]`` to ``[31]``                in   Metal3   242.34     320.46
+west   ``link_ready``                              out  Metal3   322.98     322.98
+east   ``echo_valid``, ``echo_start``,             out  Metal3   287.28     292.32
+       ``echo_mark``
+east   ``echo_data[0]`` to ``[31]``                out  Metal3   294.84     372.96
+south  ``link_rst_n``, ``link_clk``                in   Metal4   298.56     301.44
+south  ``scan_in[0]`` to ``[5]``                   in   Metal4   584.16     598.56
+south  ``scan_out[0]`` to ``[5]``                  out  Metal4   601.44     615.84
+south  ``scan_in[6]`` to ``[11]``                  in   Metal4   984.00     998.40
+south  ``scan_out[6]`` to ``[11]``                 out  Metal4   1,001.28   1,015.68
+south  ``core_rst_n``, ``core_clk``,               in   Metal4   1,295.52   1,304.16
+       ``test_mode``, ``scan_en``
+south  ``scan_in[24]`` to ``[31]``                 in   Metal4   1,528.32   1,548.48
+south  ``scan_out[24]`` to ``[31]``                out  Metal4   1,551.36   1,571.52
+south  ``scan_in[12]`` to ``[17]``                 in   Metal4   1,734.24   1,748.64
+south  ``scan_out[12]`` to ``[17]``                out  Metal4   1,751.52   1,765.92
+south  ``scan_in[18]`` to ``[23]``                 in   Metal4   1,884.00   1,898.40
+south  ``scan_out[18]`` to ``[23]``                out  Metal4   1,901.28   1,915.68
+=====  ==========================================  ===  =======  =========  =========
+
+All scan pins of the four partitions now lie west of x = 1,920 um, so the
+chip's scan routing reaches partitions 2 and 3 from under partitions 0 and
+1. The TopMetal2 straps keep their width, pitch and ends at x = 0 and
+4,840.80 um: 40 of ``VSS`` (first at y = 12.56 to 22.56 um, last at
+1,572.56 to 1,582.56 um) and 39 of ``VDD`` (last at 1,552.56 to
+1,562.56 um), fed at both ends like those of 1.3. The blockage that keeps
+top cells away from the partitions runs from (9.60, 398.24) to (4,831.20,
+1,580.04) um, and the LEF obstructs the whole die as in 1.3.
+
+=========================================  ==================  ==================
+figure                                     1.3 top             1.4 compact
+=========================================  ==================  ==================
+setup slack, func, slow (ns)               +0.554              +0.262
+hold slack, worst (ns)                     +0.061              +0.062
+hold slack, func, fast (ns)                +0.068              +0.064
+mean clock arrival, core_clk, slow (ns)    3.004               2.811
+mean clock arrival, link_clk, slow (ns)    3.075               2.599
+clock skew, slow (ns)                      0.178               0.331
+port skew, slow (ns)                       0.080               0.193
+placed cells                               32,595              31,489
+spare clusters                             34                  28
+power at the workload (mW)                 70.28               69.91
+static IR drop (%)                         0.085               0.040
+=========================================  ==================  ==================
+
+The port budgets of 1.3 hold unchanged (the sign-off's port check passed
+them). The clock insertion at the ports is about 0.2 ns (core) and 0.5 ns
+(link) shorter than in 1.3, which the derivative's Liberty views carry;
+a chip that moves from one block to the other must take the new views,
+not only the new LEF. The spare clusters are listed in the layout's DEF
+(``spare_cNN_*``); they keep the mix of release 1.2. Power and IR drop
+rest on the typical corner and are estimates. Not run on the derivative:
+the kit's extra DRC rules and density rules (no metal fill in the GDS) and
+a gate-level capture simulation with scan patterns.
 
 Release 1.3
 -----------

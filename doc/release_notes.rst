@@ -1,6 +1,57 @@
 Release notes
 =============
 
+1.4
+---
+
+Release 1.4 is a compact derivative of the top: the function of release
+1.3 and the partition of release 1.2 in a die of 4,840.8 x 1,587.6 um,
+7.69 mm2 against 11.71 mm2 (34% less, under the ceiling of 8.3 mm2). The
+2:1 top of 1.0 to 1.3 stays as it was, and its layouts rebuild byte-equal.
+
+What changed
+~~~~~~~~~~~~
+
+- The outline: the strip under the partition row is 400.68 um instead of
+  1,232.28 um, derived from the top's cells, SRAMs and buses
+  (change_1.4.rst). Smaller strips were tried and overflowed in global
+  route (runs/compact_1.4.rst).
+- The four SRAMs stand in one row along the south edge, MX, pins facing
+  north; the pins keep their edges and move into the strip; the TopMetal2
+  straps are 40 of ``VSS`` and 39 of ``VDD`` (integration.rst, Release
+  1.4).
+- The layout is made by a flow variant of its own (flow/isar_echo_compact)
+  from the synthesized 1.3 RTL, with the hold ECO and the spare stage of
+  1.2 (28 clusters).
+- Views (GDS, LEF, Liberty of three corners, netlist with and without
+  supply pins, SPEF, SDC of each mode) are built by ``make views-compact``
+  into build/views/isar_echo_compact. The cell is named ``isar_echo`` as in
+  1.3, so a chip takes one set whole.
+
+Sign-off
+~~~~~~~~
+
+``isar_echo_compact`` judges the derivative with the checks of the top
+(signoff/isar_echo.checks.toml) against the locked compact limits and the
+synthesized 1.3 RTL, with its own goal on the planned outline. On the
+compact build of 13792d7 it passed every check but the record, which had
+no row yet: setup +0.262 ns, hold +0.062 ns, clock skew 0.331 ns, port
+skew 0.193 ns, power at the workload 69.91 mW (typical corner, an
+estimate), static IR drop 0.040%. The own checks passed on that layout.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules were not asked for and not run on the
+  derivative, and density rules were not run (no metal fill).
+- Setup slack is +0.262 ns against +0.554 ns in 1.3. The worst path is the
+  synchronized core reset into partition 3, whose buffer tree runs along
+  the band over the SRAM row; the window read follows at +0.349 ns.
+- Port skew rose from 0.080 to 0.193 ns, because the link tree stays
+  0.18 ns behind the core tree at the slow corner.
+- No capture cycle is simulated at gate level with scan patterns.
+- The open items of 1.3 stand.
+
 1.3
 ---
 

@@ -316,3 +316,43 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - as above
      - spares_1.2.rst
+   * - 1.4 compact outline, attempt 1 (SRAM row 20 um up)
+     - isar_echo_compact
+     - routed, 0 router violations
+     - +0.381 (global route)
+     - 0
+     - -
+     - 7
+     - 0 (router)
+     - 7,685,254 die
+     - compact_1.4.rst
+   * - 1.4 compact outline, attempt 2 (row 10 um up), build of 13792d7
+     - isar_echo_compact
+     - sign-off, every check passed but record (no row yet); own checks pass
+     - +0.262
+     - 0
+     - +0.062
+     - 3
+     - 0 (DRC and router)
+     - 7,685,254 die
+     - compact_1.4.rst
+   * - 1.4 outline trial, 411 rows
+     - isar_echo_compact
+     - global route
+     - +0.300 (global route)
+     - 0
+     - -
+     - 24
+     - -
+     - 7,593,763 die
+     - compact_1.4.rst
+   * - 1.4 outline trial, 406 rows
+     - isar_echo_compact
+     - global route
+     - +0.228 (global route)
+     - 0
+     - -
+     - 227
+     - -
+     - 7,502,273 die
+     - compact_1.4.rst

@@ -14,6 +14,15 @@ SRAMs and about 90,000 cells at a line length of 32 points.
 
 ![Routed top isar_echo of release 1.3 with its four partitions, the spare clusters highlighted](runs/isar_echo_metal_final.png)
 
+Release 1.4 is a compact derivative of the top: the 1.3 function and the
+1.2 partition in a die of 4,840.8 x 1,587.6 um (7.69 mm2, 34% less than
+the 2:1 top's 11.71 mm2), with the SRAMs in one row along the south edge
+(doc/change_1.4.rst, runs/compact_1.4.rst, picture
+runs/isar_echo_compact_final.png). It is not tagged yet: its sign-off
+configuration `isar_echo_compact` passed every check on the compact build
+of 13792d7, and the clean-checkout `make signoff` and `make release` that
+tag it are open.
+
 Release 1.3 is commit a03e5bb (tag `v1.3`). It stops the read register
 `LATE_COUNT` at 0xFFFF by a metal-only change of the routed 1.2 top, which
 rewires ten spare cells and leaves every base layer as it was
@@ -53,6 +62,9 @@ the top that of 1.3. A row names another run where it has one.
 | DRC, LVS, antennas | clean, no waiver | 0 violations on every layout of 1.0 to 1.3 (kit's main rules) | sign-off drc, lvs, antenna |
 | kit's extra DRC rules | clean | 1.0 and 1.2 partition 0 markers in 862 rules; top (1.0 layout) 0 markers in 681 of 862 rules, two groups unfinished after more than five hours; not run on the 1.1, 1.2 or 1.3 top | runs/drc_extra_rules.rst |
 | power | - | partition 11.59 mW (1.0: 11.31 mW), top 70.28 mW with the four partitions (1.1: 68.51 mW), at the workload (typical corner, an estimate) | sign-off power |
+| 1.4 compact outline | at most 8,300,000 um2 (locked), planned 4,840.8 x 1,587.6 um within 1% | 7,685,254 um2; strip 400.68 um; 3 gcell edges over the adjusted capacity at global route, no router violation | compact build of 13792d7, runs/compact_1.4.rst |
+| 1.4 compact timing | setup and hold slack >= 0 in every mode and corner | setup +0.262 ns (reset into partition 3), hold +0.062 ns; flat with the 1.2 partitions +0.110 / +0.050 ns | sign-off of `isar_echo_compact` on that build |
+| 1.4 compact IR drop, power | 1.5% | 0.040% (straps ideal; about 0.15% along the strip's straps by hand estimate); 69.91 mW at the workload (estimate) | the same |
 | cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,892 logic cells over both levels in 1.3 (buffers, ties and spares aside), 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
 
 ## Status
@@ -84,8 +96,19 @@ with its own sign-off configuration, tests and review (doc/design_review.rst,
 rows 11.1 to 11.15, 12.1 to 12.14 and 13.1 to 13.7), the hand-off views of
 both levels (the partition's from 1.2, the top's from 1.3), and flat timing.
 
+Release 1.4 is closed as far as its own runs go: `isar_echo_compact`
+passed every sign-off check on the compact build of 13792d7 (the record
+check had no row yet), and its own checks passed there (floorplan and
+scan in the compact mode, the check failing on the 2:1 top, spare reach,
+scan flush of 32 chains, four-state, flat timing with the 1.2 partitions,
+and the digests of the 1.0 to 1.3 layouts). Open for 1.4: `make signoff`
+and `make release` on one clean checkout with the seven configurations,
+the record of `isar_echo_compact`, and the tag `v1.4`.
+
 Open, and not judged by the sign-off run:
 
+- The kit's extra DRC rules and density rules on the 1.4 derivative: not
+  asked for at that level and not run.
 - The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than five hours (runs/drc_extra_rules.rst). They were not run on the 1.1, 1.2 or 1.3 top. The partition's runs (1.0 and 1.2) passed with no marker.
 - The kit's density rules were not run, because the GDS holds no metal
   fill. The chip's fill and density check must cover the block, and after
@@ -120,8 +143,9 @@ The test command, which CI runs, is `make ci`. It runs the model's
 self-checks (1.0, 1.1 and 1.3), the partition testbench, the gated-clock
 check and its two mutants, `signoff run --only lock,design,bench,coverage,mutants`
 for `isar_target`, `isar_echo`, `isar_echo-eco` and `isar_echo-metal`, `--only
-lock,design` for the two spares configurations (whose design files are those
-of `isar_target` and `isar_echo-eco`, judged above), synthesis, the
+lock,design` for the two spares configurations and `isar_echo_compact` (whose
+design files are those of `isar_target`, `isar_echo-eco` and `isar_echo-metal`,
+judged above), synthesis, the
 equivalence proof, the partition through global placement with the
 floorplan check, and `signoff run --early` on both levels.
 
@@ -143,7 +167,10 @@ floorplan check, and `signoff run --early` on both levels.
 | `make metal` | the release 1.3 metal-only change on the routed 1.2 top, under build/isar_echo_metal |
 | `make metal-masks` | the layers that the 1.3 change touched, from the 1.2 and 1.3 GDS |
 | `make spare-figures`, `make metal-figures` | start and final sign-off figures side by side, after `make signoff` |
-| `make signoff` | both 1.0 levels, the 1.1 ECO, the 1.2 spares and the 1.3 change from a clean checkout, then the sign-off of all six configurations with `--record`, the own checks and the views |
+| `make compact` | the release 1.4 compact top from the 1.3 netlist and the 1.2 partition: stages, hold ECO, spares, under build/isar_echo_compact* |
+| `make views-compact` | the compact top's views in build/views/isar_echo_compact/ |
+| `make release-layouts` | the rebuilt final DEF files of 1.0 to 1.3 against the digests of their releases |
+| `make signoff` | both 1.0 levels, the 1.1 ECO, the 1.2 spares, the 1.3 change and the 1.4 compact top from a clean checkout, then the sign-off of all seven configurations with `--record`, the own checks and the views |
 | `make release` | the same under the release bars (`signoff run --release`), compared with the recorded figures |
 | `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
@@ -168,10 +195,10 @@ time and never committed.
 | tests/cases/ | generated cases, one folder per bench run, and the survivor changes that the gated-clock check replays |
 | murphi/ | the two protocol models |
 | constraints/ | SDC by level and mode |
-| designs/, signoff/ | sign-off design files, configurations (a common part, the release variant and the extra-rules variant of each level, and those of the 1.1 ECO, the 1.2 spares and the 1.3 change), locked limits and the pending list |
+| designs/, signoff/ | sign-off design files, configurations (a common part, the top's checks without limits, the release variant and the extra-rules variant of each level, and those of the 1.1 ECO, the 1.2 spares, the 1.3 change and the 1.4 compact top), locked limits and the pending list |
 | eco/ | release 1.1 as patches of the intake RTL, the testbench, the model and the cases; eco/1.3/ the release 1.3 patches on top of them |
-| flow/ | floorplan, power grid, scan, placement and routing scripts by level, the hold ECO, the release 1.1 functional ECO, the spare-cell stage and the metal-only stage |
+| flow/ | floorplan, power grid, scan, placement and routing scripts by level, the hold ECO, the release 1.1 functional ECO, the spare-cell stage, the metal-only stage and the 1.4 compact top's variant |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/ | own checks (512x64 search, floorplan and spare reach, scan flush, flat timing, the ECO's removed cells, the masks of a metal-only change), platform setup, the ECO's source copy, register comparison and cone edits, the spare plan and tables |
 | doc/ | plan, interface, memory map, integration notes, release notes, review table |
-| runs/ | runs table and run records |
+| runs/ | runs table, run records, layout pictures (written by `scripts/render_layout.tcl` in the build) and the digests of the released layouts |
