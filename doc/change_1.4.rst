@@ -265,28 +265,40 @@ about 0.35 to 0.45 ns a millimetre (the platform's signal wire of
 500 um at about 0.12 to 0.2 ns a stage). The 1.3 slacks are from the
 sign-off of 5230a38 (slow corner, functional mode).
 
-=====================================  ============  ============  ==========  ==========
-path                                   1.3 length    compact       1.3 slack   compact
-                                                     length                    estimate
-=====================================  ============  ============  ==========  ==========
-link crossing and intake (west end)    about 3.7 mm  about 3.5 mm  +0.88 ns    +0.9 ns
-to partition 3's configuration link                                (boundary,
-                                                                   flat)
-four line links to the IFFT's line     up to 3.7 mm  up to 3.5 mm  +3.75 ns    same or
-receivers                                                          (from       better
-                                                                   partitions)
-IFFT and accumulator to the three      about        about          +0.66 ns    +0.45 to
-windows (read, add, write back)        +-260 um      +-705 um      (window     +0.5 ns
-                                       between the   between the   read)
-                                       windows' pins windows' pins
-window manager to the windows'        about        about          +2.80 ns    +2.4 to
-address, enable and write-data pins    +-260 um      +-705 um      (to         +2.6 ns
-                                                                   windows)
-windows to the echo port               under 1 mm    0.6 mm from   +3.12 ns    +2.6 ns
-                                                     window 2,
-                                                     2.2 mm from
-                                                     window 0
-=====================================  ============  ============  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - path
+     - 1.3 length
+     - compact length
+     - 1.3 slack
+     - compact estimate
+   * - link crossing and intake (west end) to partition 3's configuration link
+     - about 3.7 mm
+     - about 3.5 mm
+     - +0.88 ns (boundary, flat)
+     - +0.9 ns
+   * - four line links to the IFFT's line receivers
+     - up to 3.7 mm
+     - up to 3.5 mm
+     - +3.75 ns (from partitions)
+     - same or better
+   * - IFFT and accumulator to the three windows (read, add, write back)
+     - about +-260 um between the windows' pins
+     - about +-705 um
+     - +0.66 ns (window read)
+     - +0.45 to +0.5 ns
+   * - window manager to the windows' address, enable and write-data pins
+     - about +-260 um
+     - about +-705 um
+     - +2.80 ns
+     - +2.4 to +2.6 ns
+   * - windows to the echo port
+     - under 1 mm
+     - 0.6 mm from window 2, 2.2 mm from window 0
+     - +3.12 ns
+     - +2.6 ns
 
 The writes into the windows and the readout to the echo port lengthen as
 the read does, since one register drives or collects the same pin of three

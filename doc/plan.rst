@@ -544,6 +544,10 @@ data moves west to east along the strip and no link crosses a channel
 between partitions. Clock, reset and scan pins enter the strip from the
 south edge. Signals go up to TopMetal1.
 
+The compact derivative of release 1.4 keeps this arrangement in a strip of
+400.68 um, with the four SRAMs in one row along the south edge. For it the
+2:1 outline is replaced by a ceiling of 8.3 mm2 of die (change_1.4.rst).
+
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -598,6 +602,8 @@ isar_target    1,175.52 x 1,171.80        (9.60, 7.56) to (1,165.92, 1,164.24),
                                           1,156.32 x 1,156.68
 isar_echo      4,840.80 x 2,419.20        (9.60, 7.56) to (4,831.20, 2,411.64),
                                           4,821.60 x 2,404.08
+isar_echo 1.4  4,840.80 x 1,587.60        (9.60, 7.56) to (4,831.20, 1,580.04),
+                                          4,821.60 x 1,572.48
 =============  =========================  ====================================
 
 Power grid
