@@ -363,9 +363,13 @@ ci: $(CI_STAGES)
 SIGNOFF_BARS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 
+# A top's levels, drc and lvs checks read the report of the partition's own
+# run, so the partition's configurations go first whatever the order given.
+SIGNOFF_ORDER = $(filter isar_target%,$(CONFIGS)) $(filter-out isar_target%,$(CONFIGS))
+
 signoff-levels:
 	status=0; \
-	for level in $(CONFIGS); do \
+	for level in $(SIGNOFF_ORDER); do \
 	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
 	        || status=1; \
 	done; \

@@ -176,8 +176,11 @@ floorplan check, and `signoff run --early` on both levels.
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
 
 `make signoff` takes about 3 h 45 min on 14 cores alone on the machine
-(runs/spares_1.2.rst); `CONFIGS` on its command line sets the order in
-which the configurations are judged.
+(runs/spares_1.2.rst) for six configurations, and the compact top adds
+about half an hour; `CONFIGS` on its command line sets the order in which
+the configurations are judged, except that the partition's configurations
+always go first, because the tops' levels, drc and lvs checks read their
+reports.
 
 Needed tools: the project's sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
