@@ -7,9 +7,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := isar_target isar_echo
 # Sign-off configurations: both 1.0 levels, the release 1.1 ECO of the top
-# the release 1.2 spares of both levels, the release 1.3 metal-only change and
-# the release 1.4 compact top
-CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares isar_echo_metal isar_echo_compact
+# the release 1.2 spares of both levels and the release 1.3 metal-only change.
+# The release 1.4 compact top is judged with the 1.2 partition by a target of
+# its own.
+COMPACT_CONFIGS := isar_target_spares isar_echo_compact
+CONFIGS := isar_target isar_echo isar_echo_eco isar_target_spares isar_echo_spares isar_echo_metal
 
 # A checkout or copy gives every file a new date. Unchanged files get their
 # earlier dates back, so that a stage is redone only when an input's content
@@ -66,7 +68,8 @@ include tools/flow.mk
         check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
         eco13-source eco13-bench eco13-cross eco13-mutants metal metal-figures check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails \
-        check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts
+        check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts \
+        check-512x64-compact own-checks-compact signoff-compact release-compact
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -87,6 +90,8 @@ help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
 	@echo "make release      the same under the release bars, then the views"
+	@echo "make signoff-compact  the 1.4 compact top and the 1.2 partition judged, own checks, views"
+	@echo "make release-compact  the same under the release bars"
 
 # MODEL AND CASES
 cases:
@@ -138,7 +143,7 @@ eco13-mutants: eco13-source
 
 # OWN CHECKS
 check-512x64:
-	scripts/check_no_512x64.sh
+	scripts/check_no_512x64.sh build $(foreach c,$(CONFIGS),signoff/$(c).toml)
 
 check-floorplan: check-floorplan-isar_target
 
@@ -316,7 +321,18 @@ own-checks:
 	             eco-check check-floorplan-eco scan-flush-eco fourstate-eco flat-timing-eco \
 	             check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
              eco13-cross check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails \
-             check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts; do \
+             compact-check-fails release-layouts; do \
+	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
+	    else echo "OWN $$check FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+check-512x64-compact:
+	scripts/check_no_512x64.sh build $(foreach c,$(COMPACT_CONFIGS),signoff/$(c).toml)
+
+own-checks-compact:
+	status=0; \
+	for check in check-512x64-compact check-floorplan-compact scan-flush-compact fourstate-compact flat-timing-compact; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \
 	    else echo "OWN $$check FAIL"; status=1; fi; \
 	done; \
@@ -443,11 +459,25 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory metal
-	$(MAKE) --no-print-directory compact
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# RELEASE 1.4 SIGN-OFF
+# A whole run with the compact top would take over five hours, so the
+# derivative has a target of its own, run in the same checkout after make
+# signoff. It builds what it needs that is missing, judges the 1.2 partition
+# again (the top's checks read that report) and the compact top, then its
+# own checks and views.
+signoff-compact:
+	rm -rf build/$(COMPACT) $(COMPACT_ECO_DIR) $(COMPACT_SPARE_DIR) build/signoff/isar_echo_compact_timing \
+	    build/views/isar_echo_compact
+	$(MAKE) --no-print-directory platform compact
+	status=0; \
+	$(MAKE) --no-print-directory signoff-levels CONFIGS="$(COMPACT_CONFIGS)" || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
 	exit $$status
 
@@ -457,6 +487,9 @@ signoff:
 # make signoff recorded, then the own checks and the views.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
+
+release-compact:
+	$(MAKE) --no-print-directory signoff-compact SIGNOFF_BARS=--release
 
 # HAND-OFF VIEWS
 # Each level's views are collected under build/views/LEVEL. A view that

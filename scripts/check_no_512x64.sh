@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Usage: scripts/check_no_512x64.sh [ROOT]   (default build)
+# Usage: scripts/check_no_512x64.sh [ROOT [CONFIG ...]]   (default build, every configuration)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=${1:-build}
+shift || true
+export CHECK_CONFIGS="$*"
 pattern=RM_IHPSG13_1P_512x64
 python=${PYTHON_EXE:-python3}
 failed=0
@@ -13,8 +15,8 @@ failed=0
 # REQUIRED INPUTS
 # The netlists, layouts and GDS that the sign-off configurations name must exist.
 required=$(python3 - <<'PYTHON'
-import glob, re, tomllib
-for path in sorted(glob.glob("signoff/*.toml")):
+import glob, os, re, tomllib
+for path in os.environ["CHECK_CONFIGS"].split() or sorted(glob.glob("signoff/*.toml")):
     if path.endswith(".limits.toml"):
         continue
     with open(path, "rb") as handle:

@@ -102,8 +102,8 @@ check had no row yet), and its own checks passed there (floorplan and
 scan in the compact mode, the check failing on the 2:1 top, spare reach,
 scan flush of 32 chains, four-state, flat timing with the 1.2 partitions,
 and the digests of the 1.0 to 1.3 layouts). Open for 1.4: `make signoff`
-and `make release` on one clean checkout with the seven configurations,
-the record of `isar_echo_compact`, and the tag `v1.4`.
+and `make release` with `make signoff-compact` and `make release-compact`
+on one clean checkout, and the tag `v1.4`.
 
 Open, and not judged by the sign-off run:
 
@@ -170,14 +170,17 @@ floorplan check, and `signoff run --early` on both levels.
 | `make compact` | the release 1.4 compact top from the 1.3 netlist and the 1.2 partition: stages, hold ECO, spares, under build/isar_echo_compact* |
 | `make views-compact` | the compact top's views in build/views/isar_echo_compact/ |
 | `make release-layouts` | the rebuilt final DEF files of 1.0 to 1.3 against the digests of their releases |
-| `make signoff` | both 1.0 levels, the 1.1 ECO, the 1.2 spares, the 1.3 change and the 1.4 compact top from a clean checkout, then the sign-off of all seven configurations with `--record`, the own checks and the views |
+| `make signoff` | both 1.0 levels, the 1.1 ECO, the 1.2 spares and the 1.3 change from a clean checkout, then the sign-off of those six configurations with `--record`, the own checks and the views |
+| `make signoff-compact` | in the same checkout after `make signoff`: the 1.4 compact top built again, `isar_target-spares` and `isar_echo_compact` judged with `--record`, the compact top's own checks and views |
+| `make release-compact` | the same under the release bars |
 | `make release` | the same under the release bars (`signoff run --release`), compared with the recorded figures |
 | `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
 
 `make signoff` takes about 3 h 45 min on 14 cores alone on the machine
-(runs/spares_1.2.rst) for six configurations, and the compact top adds
-about half an hour; `CONFIGS` on its command line sets the order in which
+(runs/spares_1.2.rst), and the partly finished run of 13792d7, which held
+the compact top too, was on course for about six hours, so the compact top
+has its own target (about an hour) in the same checkout; `CONFIGS` on its command line sets the order in which
 the configurations are judged, except that the partition's configurations
 always go first, because the tops' levels, drc and lvs checks read their
 reports.
