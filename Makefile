@@ -295,8 +295,10 @@ fourstate-compact: $(COMPACT_SPARE_DIR)/final.def build/isar_target_spares/final
 
 flat-timing-compact:
 	mkdir -p build/owncheck/spef
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    ln -sfn ../../signoff/isar_echo_compact/parasitics/$$corner.spef build/owncheck/spef/isar_echo_compact_$${corner%%_*}.spef; \
+	for level in isar_echo_compact isar_target_spares; do \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        ln -sfn ../../signoff/$$level/parasitics/$$corner.spef build/owncheck/spef/$${level}_$${corner%%_*}.spef; \
+	    done; \
 	done
 	FLAT_OUT=build/owncheck/flat_compact scripts/flat_timing.sh $(COMPACT_SPARE_DIR)/final.v build/isar_target_spares/final.v \
 	    'build/owncheck/spef/isar_echo_compact_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
