@@ -59,6 +59,21 @@ isar_echo-spares,setup_slack_ns,0.560176
 isar_echo-spares,synth_cells,24688
 isar_echo-spares,timed_endpoints,20742
 isar_echo-spares,wire_length_um,1.99702e+06
+isar_echo_compact,bench_echo_latency_cycles,1024
+isar_echo_compact,bench_pulse_cycles,512
+isar_echo_compact,cell_area_um2,538777
+isar_echo_compact,core_area_um2,7.58187e+06
+isar_echo_compact,die_area_um2,7.68525e+06
+isar_echo_compact,excepted_endpoints,884
+isar_echo_compact,exceptions,20
+isar_echo_compact,hold_slack_ns,0.06166
+isar_echo_compact,max_delays_ns,8
+isar_echo_compact,period_ns,8.51
+isar_echo_compact,power_mw,69.9082
+isar_echo_compact,setup_slack_ns,0.261593
+isar_echo_compact,synth_cells,24696
+isar_echo_compact,timed_endpoints,20718
+isar_echo_compact,wire_length_um,1.97092e+06
 isar_target,bench_echo_latency_cycles,1024
 isar_target,bench_pulse_cycles,512
 isar_target,cell_area_um2,336001
