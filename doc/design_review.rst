@@ -563,7 +563,7 @@ been run yet, or do not pass yet.
      - Views built into build/views/isar_echo_compact; a chip library
        takes one outline's views whole from one folder. integration.rst
        has a section on the derivative.
-     - ``make views-compact`` in ``make signoff``; integration.rst,
+     - ``make views-compact`` in ``make signoff-compact``; integration.rst,
        Release 1.4
    * - 14.9
      - Nothing showed that the shared scripts left the 1.0 to 1.3 layouts

@@ -4,7 +4,7 @@ ISAR echo generator integration notes
 .. |run| replace:: release 1.0 run of dfc3ccf
 .. |run11| replace:: release 1.1 run of d4899df
 .. |run13| replace:: sign-off run of 5230a38
-.. |run14| replace:: compact build of 13792d7
+.. |run14| replace:: make signoff-compact run of 2dbb239
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link
@@ -47,7 +47,7 @@ supply straps, clock insertion and timing views. Its views are built by
 ``make views-compact`` into build/views/isar_echo_compact, under the same
 cell name ``isar_echo`` as the 2:1 block's, so a chip library takes the
 whole set from one of the two folders and never mixes them. Its figures
-come from the |run14| and its sign-off (runs/compact_1.4.rst).
+come from the |run14| (runs/compact_1.4.rst).
 
 The die is (0, 0) to (4,840.80, 1,587.60) um, with its core from (9.60,
 7.56) to (4,831.20, 1,580.04) um. The partitions stand R0 along the north

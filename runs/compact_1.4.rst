@@ -9,7 +9,10 @@ timing run into build/isar_echo_compact_eco, and the 1.2 spare stage into
 build/isar_echo_compact_spares, whose layout the sign-off judges. Figures
 come from the build of 13792d7 in the working tree and its sign-off run,
 unless a line names another run. The final DEF files of that build are
-sha256 f55618eb... (before the ECO) and 8dec7e08... (with spares).
+sha256 f55618eb... (before the ECO) and 8dec7e08... (with spares), and
+every clean checkout since (13792d7, 0081214, 2dbb239) rebuilt them
+byte-equal, so the figures are those of ``make signoff-compact`` on
+2dbb239 too.
 
 Outline attempts
 ----------------
@@ -165,6 +168,54 @@ failed only because runs/signoff.csv had no row for the configuration yet::
 The goals: die area 7,685,254 um2 (planned outline within 1%, ceiling
 8,300,000 um2), 512 cycles a pulse, 1,024 cycles of echo latency. The
 kit's extra DRC rules were not run on this layout.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of 13792d7, which then held the compact
+top among its configurations, ran from 02:33 with ``SIGNOFF_CORES=14`` and
+the compact top first in ``CONFIGS``. It rebuilt the compact layouts
+byte-equal to those above (f55618eb..., 8dec7e08...), but
+``isar_echo_compact`` failed drc, lvs and levels: the partition's own run
+had not yet judged its GDS, so lvs found nothing to show the partition
+clean, levels found no run of it, and drc read it flat and reported 16,384
+``metal1_pin`` off-grid markers inside it. ``isar_target-spares`` and
+``isar_echo-spares`` then passed. The 2:1 top's configurations took about
+an hour each, so the whole run was on course for about six hours, and it
+was stopped during ``isar_echo-metal`` at 04:36. Two changes followed:
+``make signoff-levels`` judges the partition's configurations first
+whatever the order given (ee3ad1e), and the compact top has a target of
+its own, ``make signoff-compact``, which runs in the checkout of ``make
+signoff`` (0081214).
+
+``make signoff-compact`` on a clean clone of 0081214 (14 cores, 24
+minutes) gave SIGNOFF PASS for ``isar_target-spares`` and
+``isar_echo_compact`` and recorded the compact top's 15 figures, which
+2dbb239 commits; of its own checks, flat timing failed because the target
+did not link the partition's parasitics (fixed in 9dd9712). On clean clones
+of 2dbb239, ``make signoff-compact`` and ``make release-compact`` ran side
+by side (7 cores each, 35 minutes each, 20.4 GB of memory in use at most)
+and both passed whole: SIGNOFF PASS for both configurations, every figure
+of the release run compared with the record (16 and 17 items), the five own
+checks and the views::
+
+    PASS  lvs          12 of 12 items passed, 644 s
+    PASS  drc          3 of 3 items passed, 773 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo_compact: 31 passed; not applicable: frozen, rebuilt, faults
+    OWN check-512x64-compact PASS
+    OWN check-floorplan-compact PASS
+    OWN scan-flush-compact PASS
+    OWN fourstate-compact PASS
+    OWN flat-timing-compact PASS
+
+(the lvs, drc and levels lines are from the run of 0081214; the others
+from the release run of 2dbb239). ``make signoff`` and ``make release`` of
+the six configurations of 1.0 to 1.3 were not run on 2dbb239; their last
+runs are those of 5230a38 and a03e5bb, whose final DEF files
+``make release-layouts`` found equal in the working build.
 
 Own checks
 ----------

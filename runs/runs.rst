@@ -356,3 +356,13 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - -
      - 7,502,273 die
      - compact_1.4.rst
+   * - 1.4 make signoff-compact and make release-compact (2dbb239)
+     - isar_target-spares, isar_echo_compact
+     - SIGNOFF PASS for both in both runs, the release run's records compared; 5 own checks pass, views
+     - +0.110 / +0.262 (partition / compact top)
+     - 0
+     - +0.064 / +0.062
+     - 3
+     - 0 (DRC and router)
+     - 7,685,254 die
+     - compact_1.4.rst

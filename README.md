@@ -18,10 +18,11 @@ Release 1.4 is a compact derivative of the top: the 1.3 function and the
 1.2 partition in a die of 4,840.8 x 1,587.6 um (7.69 mm2, 34% less than
 the 2:1 top's 11.71 mm2), with the SRAMs in one row along the south edge
 (doc/change_1.4.rst, runs/compact_1.4.rst, picture
-runs/isar_echo_compact_final.png). It is not tagged yet: its sign-off
-configuration `isar_echo_compact` passed every check on the compact build
-of 13792d7, and the clean-checkout `make signoff` and `make release` that
-tag it are open.
+runs/isar_echo_compact_final.png). `make signoff-compact` and `make
+release-compact` on clean clones of 2dbb239 gave SIGNOFF PASS for
+`isar_target-spares` and `isar_echo_compact` with all their own checks. It
+is not tagged yet, because `make signoff` and `make release` of the six
+1.0 to 1.3 configurations have not been run on that commit.
 
 Release 1.3 is commit a03e5bb (tag `v1.3`). It stops the read register
 `LATE_COUNT` at 0xFFFF by a metal-only change of the routed 1.2 top, which
@@ -62,8 +63,8 @@ the top that of 1.3. A row names another run where it has one.
 | DRC, LVS, antennas | clean, no waiver | 0 violations on every layout of 1.0 to 1.3 (kit's main rules) | sign-off drc, lvs, antenna |
 | kit's extra DRC rules | clean | 1.0 and 1.2 partition 0 markers in 862 rules; top (1.0 layout) 0 markers in 681 of 862 rules, two groups unfinished after more than five hours; not run on the 1.1, 1.2 or 1.3 top | runs/drc_extra_rules.rst |
 | power | - | partition 11.59 mW (1.0: 11.31 mW), top 70.28 mW with the four partitions (1.1: 68.51 mW), at the workload (typical corner, an estimate) | sign-off power |
-| 1.4 compact outline | at most 8,300,000 um2 (locked), planned 4,840.8 x 1,587.6 um within 1% | 7,685,254 um2; strip 400.68 um; 3 gcell edges over the adjusted capacity at global route, no router violation | compact build of 13792d7, runs/compact_1.4.rst |
-| 1.4 compact timing | setup and hold slack >= 0 in every mode and corner | setup +0.262 ns (reset into partition 3), hold +0.062 ns; flat with the 1.2 partitions +0.110 / +0.050 ns | sign-off of `isar_echo_compact` on that build |
+| 1.4 compact outline | at most 8,300,000 um2 (locked), planned 4,840.8 x 1,587.6 um within 1% | 7,685,254 um2; strip 400.68 um; 3 gcell edges over the adjusted capacity at global route, no router violation | `make signoff-compact` of 2dbb239, runs/compact_1.4.rst |
+| 1.4 compact timing | setup and hold slack >= 0 in every mode and corner | setup +0.262 ns (reset into partition 3), hold +0.062 ns; flat with the 1.2 partitions +0.110 / +0.050 ns | the same run |
 | 1.4 compact IR drop, power | 1.5% | 0.040% (straps ideal; about 0.15% along the strip's straps by hand estimate); 69.91 mW at the workload (estimate) | the same |
 | cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,892 logic cells over both levels in 1.3 (buffers, ties and spares aside), 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
 
@@ -96,14 +97,17 @@ with its own sign-off configuration, tests and review (doc/design_review.rst,
 rows 11.1 to 11.15, 12.1 to 12.14 and 13.1 to 13.7), the hand-off views of
 both levels (the partition's from 1.2, the top's from 1.3), and flat timing.
 
-Release 1.4 is closed as far as its own runs go: `isar_echo_compact`
-passed every sign-off check on the compact build of 13792d7 (the record
-check had no row yet), and its own checks passed there (floorplan and
-scan in the compact mode, the check failing on the 2:1 top, spare reach,
-scan flush of 32 chains, four-state, flat timing with the 1.2 partitions,
-and the digests of the 1.0 to 1.3 layouts). Open for 1.4: `make signoff`
-and `make release` with `make signoff-compact` and `make release-compact`
-on one clean checkout, and the tag `v1.4`.
+Release 1.4 is closed as far as its own runs go: `make signoff-compact`
+and `make release-compact` on clean clones of 2dbb239 passed
+(`isar_target-spares` and `isar_echo_compact` SIGNOFF PASS, the release
+run compared with the record, and the own checks: 512x64 search,
+floorplan and scan in the compact mode with the spare reach, scan flush of
+32 chains, four-state, flat timing with the 1.2 partitions). The compact
+check's failure on the 2:1 top and the digests of the 1.0 to 1.3 layouts
+passed in the working build; they run among the own checks of `make
+signoff`. Open for 1.4: `make signoff` and `make release` of the six 1.0
+to 1.3 configurations on the same commit as the compact runs, and the tag
+`v1.4`.
 
 Open, and not judged by the sign-off run:
 
