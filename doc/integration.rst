@@ -4,7 +4,7 @@ ISAR echo generator integration notes
 .. |run| replace:: release 1.0 run of dfc3ccf
 .. |run11| replace:: release 1.1 run of d4899df
 .. |run13| replace:: sign-off run of 5230a38
-.. |run14| replace:: make signoff-compact run of 2dbb239
+.. |run14| replace:: make signoff-compact runs of 2dbb239 and 3b2804e
 
 The ISAR echo generator goes into the chip as one hard block, ``isar_echo``.
 The host sends pulse descriptors and configuration packets on a 32-bit link

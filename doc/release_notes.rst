@@ -33,18 +33,18 @@ Sign-off
 
 ``isar_echo_compact`` judges the derivative with the checks of the top
 (signoff/isar_echo.checks.toml) against the locked compact limits and the
-synthesized 1.3 RTL, with its own goal on the planned outline. A whole
-``make signoff`` with it would take about six hours, so ``make
+synthesized 1.3 RTL, with its own goal on the planned outline. ``make
 signoff-compact`` judges the derivative (with the 1.2 partition again) in
-the checkout of ``make signoff``. On clean clones of 2dbb239, ``make
-signoff-compact`` and ``make release-compact`` both gave SIGNOFF PASS for
-``isar_target-spares`` and ``isar_echo_compact``, the release run with
-every figure compared with the record, and the own checks and views
-passed: setup +0.262 ns, hold +0.062 ns, clock skew 0.331 ns, port skew
-0.193 ns, power at the workload 69.91 mW (typical corner, an estimate),
-static IR drop 0.040% (runs/compact_1.4.rst). ``make signoff`` and ``make
-release`` of the six configurations of 1.0 to 1.3 were not run on that
-commit, so 1.4 is not tagged yet.
+the checkout of ``make signoff``. On two clean clones of 3b2804e, ``make
+signoff`` then ``make signoff-compact`` gave SIGNOFF PASS for all seven
+configurations with all 31 own checks and the views of the three levels,
+and ``make release`` then ``make release-compact`` passed the same way
+with every figure compared with the record (runs/compact_1.4.rst, One
+checkout). Figures of the derivative: die 7,685,254 um2 (ceiling
+8,300,000 um2), setup +0.262 ns, hold +0.062 ns, clock skew 0.331 ns, port
+skew 0.193 ns, power at the workload 69.91 mW (typical corner, an
+estimate), static IR drop 0.040%. Release 1.4 is tagged ``v1.4``; its
+design files, scripts and configurations are those of 3b2804e.
 
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -212,10 +212,94 @@ checks and the views::
     OWN flat-timing-compact PASS
 
 (the lvs, drc and levels lines are from the run of 0081214; the others
-from the release run of 2dbb239). ``make signoff`` and ``make release`` of
-the six configurations of 1.0 to 1.3 were not run on 2dbb239; their last
-runs are those of 5230a38 and a03e5bb, whose final DEF files
-``make release-layouts`` found equal in the working build.
+from the release run of 2dbb239).
+
+One checkout, every configuration
+---------------------------------
+
+On 3b2804e, which differs from 2dbb239 in documents and run records only,
+two clean clones ran side by side on the 15 cores: ``make signoff
+SIGNOFF_CORES=8`` then ``make signoff-compact SIGNOFF_CORES=8`` in one, and
+``make release SIGNOFF_CORES=7`` then ``make release-compact
+SIGNOFF_CORES=7`` in the other, both started at 06:51. A session script
+outside the repository held each run between configurations, so that a
+2:1 top's run started only once the other run's 2:1 top had passed its lvs
+check (and, for the last one, had ended): one such run holds up to about 27 GB
+until its lvs check ends and about 18 GB after, so two in their first part
+at once would pass the machine's 48 GB. 45.8 GB was the most in use.
+
+``make signoff`` ended with status 0 at 10:20 (3 h 29 min) and ``make
+signoff-compact`` at 10:46 (26 min), so the sign-off of every configuration
+but the extra-rules variants took 3 h 55 min in that checkout. The
+records it wrote equal runs/signoff.csv in every figure, so the file did
+not change. The 2:1 tops' runs took 37 to 42 minutes each (drc 2,244 to
+2,494 s). Between the sixth configuration and the compact run, all 26 own
+checks of ``make signoff`` printed PASS (those of 1.0 to 1.3, the compact
+check's failure on the 2:1 top and the digests of the 1.0 to 1.3 layouts,
+whose lines close the list below)::
+
+    SIGNOFF PASS isar_target: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS isar_target-spares: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS isar_echo: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS isar_echo-eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS isar_echo-spares: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS isar_echo-metal: 31 passed; not applicable: rebuilt, faults, record
+    OWN compact-check-fails PASS
+    OWN release-layouts PASS
+    SIGNOFF PASS isar_target-spares: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  lvs          12 of 12 items passed, 546 s
+    PASS  drc          3 of 3 items passed, 684 s
+    SIGNOFF PASS isar_echo_compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+    OWN check-512x64-compact PASS
+    OWN check-floorplan-compact PASS
+    OWN scan-flush-compact PASS
+    OWN fourstate-compact PASS
+    OWN flat-timing-compact PASS
+
+(The line ``SIGNOFF PARTIAL isar_echo`` earlier in the log is the
+parasitics-only run whose SPEF the 2:1 top's hold ECO reads, as in every
+build.) The views of the three levels were written, and the compact final
+DEF was again 8dec7e08....
+
+``make release`` ended with status 0 at 10:58 (4 h 07 min, held longer
+between configurations by the session script) and ``make release-compact``
+at 11:26 (28 min). Every configuration passed under the release bars with
+its figures compared with runs/signoff.csv (16 figures for each partition
+configuration, 17 for each top), all 31 own checks printed PASS, and the
+views were written; the compact final DEF was 8dec7e08... here too::
+
+    SIGNOFF PASS isar_target: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS isar_target-spares: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS isar_echo: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS isar_echo-eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS isar_echo-spares: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS isar_echo-metal: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS isar_target-spares: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  lvs          12 of 12 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 758 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isar_echo_compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+The whole sign-off of the seven configurations in one checkout took 3 h
+55 min with another run of the same size beside it on the machine, under
+the five hours above which the derivative was to be judged by a target of
+its own; the projection of about six hours came from the run of 13792d7,
+which shared the machine with other runs. ``make signoff-compact`` stays a target of
+its own in 3b2804e, and the records say which commands ran.
+
+Stricter antenna probe
+----------------------
+
+The kit's antenna deck counts a protection diode on a net for every layer
+once any metal joins it, so a gate whose diode only a higher metal reaches
+passes. A session copy of the deck, changed so that a diode counts only from
+the layer that joins it upward and the metal below is held to the limit
+without a diode, ran in KLayout on the views'
+GDS of the 3b2804e sign-off run: the compact top (13 minutes), the 1.3 top
+(28 minutes) and the 1.2 partition (5 minutes). Every rule group ran and
+none reported a marker. This was a probe, not a check of the project: the
+changed deck is not in the repository and was not seen to fail on a bad
+input.
 
 Own checks
 ----------

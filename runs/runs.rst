@@ -366,3 +366,23 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - 7,685,254 die
      - compact_1.4.rst
+   * - 1.4 make signoff then make signoff-compact, one clean clone (3b2804e)
+     - all seven configurations
+     - SIGNOFF PASS for all seven; 31 own checks pass; views of three levels; records equal to runs/signoff.csv
+     - +0.110 / +0.554 / +0.262 (partition / 1.3 top / compact top)
+     - 0
+     - +0.064 / +0.061 / +0.062
+     - 3 (compact)
+     - 0 (DRC and router)
+     - 7,685,254 die (compact)
+     - compact_1.4.rst
+   * - 1.4 make release then make release-compact, one clean clone (3b2804e)
+     - all seven configurations
+     - SIGNOFF PASS for all seven under the release bars, every figure compared with the record; 31 own checks pass; views
+     - +0.110 / +0.554 / +0.262
+     - 0
+     - +0.064 / +0.061 / +0.062
+     - 3 (compact)
+     - 0 (DRC and router)
+     - 7,685,254 die (compact)
+     - compact_1.4.rst

@@ -18,11 +18,14 @@ Release 1.4 is a compact derivative of the top: the 1.3 function and the
 1.2 partition in a die of 4,840.8 x 1,587.6 um (7.69 mm2, 34% less than
 the 2:1 top's 11.71 mm2), with the SRAMs in one row along the south edge
 (doc/change_1.4.rst, runs/compact_1.4.rst, picture
-runs/isar_echo_compact_final.png). `make signoff-compact` and `make
-release-compact` on clean clones of 2dbb239 gave SIGNOFF PASS for
-`isar_target-spares` and `isar_echo_compact` with all their own checks. It
-is not tagged yet, because `make signoff` and `make release` of the six
-1.0 to 1.3 configurations have not been run on that commit.
+runs/isar_echo_compact_final.png). It is tagged `v1.4`. On clean clones
+of 3b2804e, `make signoff` with `make signoff-compact` gave SIGNOFF PASS
+for all seven configurations (the six of 1.0 to 1.3 and
+`isar_echo_compact`, whose die is 7,685,254 um2 under the locked ceiling of
+8,300,000 um2) with all 31 own checks, and `make release` with `make
+release-compact` passed the same way under the release bars, every figure
+compared with the record (runs/compact_1.4.rst, One checkout). The commits
+after 3b2804e change documents and run records only.
 
 Release 1.3 is commit a03e5bb (tag `v1.3`). It stops the read register
 `LATE_COUNT` at 0xFFFF by a metal-only change of the routed 1.2 top, which
@@ -41,8 +44,11 @@ Figures come from `make signoff` on a clean clone of 5230a38, which rebuilt
 1.0, the 1.1 ECO, the 1.2 spares and the 1.3 change from synthesis (final
 DEF files of 1.0 and 1.1 byte-equal to their releases') and gave SIGNOFF
 PASS for all six configurations, with all own checks passing
-(runs/spares_1.2.rst, runs/metal_1.3.rst). The partition is that of 1.2,
-the top that of 1.3. A row names another run where it has one.
+(runs/spares_1.2.rst, runs/metal_1.3.rst). `make signoff` on a clean
+clone of 3b2804e recorded the same figures in every digit, the 1.4 rows'
+among them, so runs/signoff.csv did not change (runs/compact_1.4.rst). The
+partition is that of 1.2, the top that of 1.3. A row names another run
+where it has one.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,7 +69,7 @@ the top that of 1.3. A row names another run where it has one.
 | DRC, LVS, antennas | clean, no waiver | 0 violations on every layout of 1.0 to 1.3 (kit's main rules) | sign-off drc, lvs, antenna |
 | kit's extra DRC rules | clean | 1.0 and 1.2 partition 0 markers in 862 rules; top (1.0 layout) 0 markers in 681 of 862 rules, two groups unfinished after more than five hours; not run on the 1.1, 1.2 or 1.3 top | runs/drc_extra_rules.rst |
 | power | - | partition 11.59 mW (1.0: 11.31 mW), top 70.28 mW with the four partitions (1.1: 68.51 mW), at the workload (typical corner, an estimate) | sign-off power |
-| 1.4 compact outline | at most 8,300,000 um2 (locked), planned 4,840.8 x 1,587.6 um within 1% | 7,685,254 um2; strip 400.68 um; 3 gcell edges over the adjusted capacity at global route, no router violation | `make signoff-compact` of 2dbb239, runs/compact_1.4.rst |
+| 1.4 compact outline | at most 8,300,000 um2 (locked), planned 4,840.8 x 1,587.6 um within 1% | 7,685,254 um2; strip 400.68 um; 3 gcell edges over the adjusted capacity at global route, no router violation | `make signoff-compact` of 2dbb239 and of 3b2804e, runs/compact_1.4.rst |
 | 1.4 compact timing | setup and hold slack >= 0 in every mode and corner | setup +0.262 ns (reset into partition 3), hold +0.062 ns; flat with the 1.2 partitions +0.110 / +0.050 ns | the same run |
 | 1.4 compact IR drop, power | 1.5% | 0.040% (straps ideal; about 0.15% along the strip's straps by hand estimate); 69.91 mW at the workload (estimate) | the same |
 | cells | about 90,000 planned (partition 16,400, top's own 24,700) | 86,892 logic cells over both levels in 1.3 (buffers, ties and spares aside), 90,198 at the first synthesis (N = 32) | sign-off size; runs/first_synthesis.rst |
@@ -97,22 +103,29 @@ with its own sign-off configuration, tests and review (doc/design_review.rst,
 rows 11.1 to 11.15, 12.1 to 12.14 and 13.1 to 13.7), the hand-off views of
 both levels (the partition's from 1.2, the top's from 1.3), and flat timing.
 
-Release 1.4 is closed as far as its own runs go: `make signoff-compact`
-and `make release-compact` on clean clones of 2dbb239 passed
-(`isar_target-spares` and `isar_echo_compact` SIGNOFF PASS, the release
-run compared with the record, and the own checks: 512x64 search,
-floorplan and scan in the compact mode with the spare reach, scan flush of
-32 chains, four-state, flat timing with the 1.2 partitions). The compact
-check's failure on the 2:1 top and the digests of the 1.0 to 1.3 layouts
-passed in the working build; they run among the own checks of `make
-signoff`. Open for 1.4: `make signoff` and `make release` of the six 1.0
-to 1.3 configurations on the same commit as the compact runs, and the tag
-`v1.4`.
+Release 1.4 is signed off as far as these runs go. On two clean clones of
+3b2804e, run side by side: `make signoff` then `make signoff-compact` gave
+SIGNOFF PASS for `isar_target`, `isar_target-spares`, `isar_echo`,
+`isar_echo-eco`, `isar_echo-spares`, `isar_echo-metal` and
+`isar_echo_compact`, and all 31 own checks passed (the 26 of 1.0 to 1.3
+with the compact check's failure on the 2:1 top and the digests of the 1.0
+to 1.3 layouts, and the five of the derivative: 512x64 search, floorplan
+and scan in the compact mode with the spare reach, scan flush of 32
+chains, four-state, flat timing with the 1.2 partitions); `make release`
+then `make release-compact` gave the same under the release bars with
+every figure compared with the record. Sign-off of every configuration
+took 3 h 55 min in that checkout, so the derivative keeps its own target
+(runs/compact_1.4.rst, One checkout).
 
 Open, and not judged by the sign-off run:
 
 - The kit's extra DRC rules and density rules on the 1.4 derivative: not
   asked for at that level and not run.
+- Antennas are judged by the sign-off's antenna and drc checks with the
+  kit's deck, which credits a diode that only a higher metal joins. A
+  stricter session copy of the deck found no marker on the compact top,
+  the 1.3 top and the 1.2 partition of the 3b2804e run, but it is a probe,
+  not a check of the project (runs/compact_1.4.rst).
 - The kit's extra DRC rules at the top. The release configuration keeps them off, as the release bars do for designs of over 10,000 cells, because they run flat on one thread a group and take hours at the top. In a second run on the rebuilt 1.0 layout, seven of nine groups (681 of 862 rules) finished with no marker, and extra 0 and extra 4 were still running after more than five hours (runs/drc_extra_rules.rst). They were not run on the 1.1, 1.2 or 1.3 top. The partition's runs (1.0 and 1.2) passed with no marker.
 - The kit's density rules were not run, because the GDS holds no metal
   fill. The chip's fill and density check must cover the block, and after
@@ -182,9 +195,11 @@ floorplan check, and `signoff run --early` on both levels.
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
 
 `make signoff` takes about 3 h 45 min on 14 cores alone on the machine
-(runs/spares_1.2.rst), and the partly finished run of 13792d7, which held
-the compact top too, was on course for about six hours, so the compact top
-has its own target (about an hour) in the same checkout; `CONFIGS` on its command line sets the order in which
+(runs/spares_1.2.rst). The partly finished run of 13792d7, which held the
+compact top too and shared the machine, was on course for about six hours,
+so the compact top got its own target in the same checkout; on 3b2804e,
+`make signoff` then `make signoff-compact` took 3 h 29 min and 26 min on 8
+cores with a release run beside them (runs/compact_1.4.rst). `CONFIGS` on its command line sets the order in which
 the configurations are judged, except that the partition's configurations
 always go first, because the tops' levels, drc and lvs checks read their
 reports.
