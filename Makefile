@@ -69,7 +69,7 @@ include tools/flow.mk
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails scan-flush-spares fourstate-spares flat-timing-spares \
         eco13-source eco13-bench eco13-cross eco13-mutants metal metal-figures check-floorplan-metal scan-flush-metal fourstate-metal flat-timing-metal metal-masks metal-masks-fails \
         check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts \
-        check-512x64-compact own-checks-compact signoff-compact release-compact
+        check-512x64-compact own-checks-compact signoff-compact release-compact signoff-2to1
 
 help:
 	@echo "make bench        the testbench's twelve runs on the RTL"
@@ -90,6 +90,7 @@ help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, the sign-off and the own checks"
 	@echo "make release      the same under the release bars, then the views"
+	@echo "make signoff-2to1  the 1.0 to 1.3 configurations of make signoff alone"
 	@echo "make signoff-compact  the 1.4 compact top and the 1.2 partition judged, own checks, views"
 	@echo "make release-compact  the same under the release bars"
 
@@ -452,7 +453,16 @@ eco-check:
 	$(PYTHON) scripts/eco_check.py --config signoff/isar_echo_eco.toml \
 	    --removed build/isar_echo_eco/reports/removed_cells.txt --report build/isar_echo_eco/cones.txt
 
+# Every configuration but the extra-rules variants: the 2:1 top's levels of
+# 1.0 to 1.3, then the 1.4 compact top in the same checkout. The two parts
+# together took about four hours beside a release run.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-2to1 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	exit $$status
+
+signoff-2to1:
 	rm -rf build/platform build/synth $(EQUIVALENCE_DIR) build/isar_target build/isar_echo build/signoff build/views \
 	    build/eco build/isar_echo_eco build/isar_target_spares build/isar_echo_spares build/eco13 $(METAL_DIR) \
 	    build/$(COMPACT) $(COMPACT_ECO_DIR) $(COMPACT_SPARE_DIR)
@@ -468,11 +478,10 @@ signoff:
 	exit $$status
 
 # RELEASE 1.4 SIGN-OFF
-# A whole run with the compact top would take over five hours, so the
-# derivative has a target of its own, run in the same checkout after make
-# signoff. It builds what it needs that is missing, judges the 1.2 partition
-# again (the top's checks read that report) and the compact top, then its
-# own checks and views.
+# The derivative's part of make signoff, which also runs alone after
+# make signoff-2to1. It builds what it needs that is missing, judges the 1.2
+# partition again (the top's checks read that report) and the compact top,
+# then its own checks and views.
 signoff-compact:
 	rm -rf build/$(COMPACT) $(COMPACT_ECO_DIR) $(COMPACT_SPARE_DIR) build/signoff/isar_echo_compact_timing \
 	    build/views/isar_echo_compact
@@ -484,9 +493,10 @@ signoff-compact:
 	exit $$status
 
 # RELEASE
-# The sign-off target under the release bars: both levels from the checkout
-# to GDS with the top's ECO, both judged against the figures that an earlier
-# make signoff recorded, then the own checks and the views.
+# The sign-off target under the release bars: every level from the checkout
+# to GDS with the top's ECO, the compact top included, each judged against
+# the figures that an earlier make signoff recorded, then the own checks and
+# the views.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
 

@@ -284,8 +284,12 @@ The whole sign-off of the seven configurations in one checkout took 3 h
 55 min with another run of the same size beside it on the machine, under
 the five hours above which the derivative was to be judged by a target of
 its own; the projection of about six hours came from the run of 13792d7,
-which shared the machine with other runs. ``make signoff-compact`` stays a target of
-its own in 3b2804e, and the records say which commands ran.
+which shared the machine with other runs. In 3b2804e ``make signoff-compact`` is a
+target of its own, and the records above say which commands ran. The commit
+after the tag ``v1.4`` joins them: ``make signoff`` runs ``make
+signoff-2to1`` (the former ``make signoff``) and then ``make
+signoff-compact``, the order that ran here, and ``make release`` the same
+under the release bars. The joined target has not itself been run whole.
 
 Stricter antenna probe
 ----------------------

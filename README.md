@@ -187,10 +187,11 @@ floorplan check, and `signoff run --early` on both levels.
 | `make compact` | the release 1.4 compact top from the 1.3 netlist and the 1.2 partition: stages, hold ECO, spares, under build/isar_echo_compact* |
 | `make views-compact` | the compact top's views in build/views/isar_echo_compact/ |
 | `make release-layouts` | the rebuilt final DEF files of 1.0 to 1.3 against the digests of their releases |
-| `make signoff` | both 1.0 levels, the 1.1 ECO, the 1.2 spares and the 1.3 change from a clean checkout, then the sign-off of those six configurations with `--record`, the own checks and the views |
-| `make signoff-compact` | in the same checkout after `make signoff`: the 1.4 compact top built again, `isar_target-spares` and `isar_echo_compact` judged with `--record`, the compact top's own checks and views |
-| `make release-compact` | the same under the release bars |
-| `make release` | the same under the release bars (`signoff run --release`), compared with the recorded figures |
+| `make signoff` | `make signoff-2to1` then `make signoff-compact`: every configuration but the extra-rules variants, from a clean checkout |
+| `make signoff-2to1` | both 1.0 levels, the 1.1 ECO, the 1.2 spares and the 1.3 change from a clean checkout, then the sign-off of those six configurations with `--record`, the own checks and the views |
+| `make signoff-compact` | in the same checkout after `make signoff-2to1`: the 1.4 compact top built again, `isar_target-spares` and `isar_echo_compact` judged with `--record`, the compact top's own checks and views |
+| `make release` | `make signoff` under the release bars (`signoff run --release`), compared with the recorded figures |
+| `make release-compact` | `make signoff-compact` under the release bars |
 | `make views` | the hand-off views of both levels in build/views/ (database, GDS, LEF, Liberty of three corners, netlist with and without supply pins, SPEF, SDC of each mode) |
 | `signoff run signoff/LEVEL_extra.toml --only drc --out build/signoff/LEVEL_extra` | the drc check with the kit's extra rules (`isar_target_spares_extra.toml` for the 1.2 partition) |
 
@@ -198,8 +199,13 @@ floorplan check, and `signoff run --early` on both levels.
 (runs/spares_1.2.rst). The partly finished run of 13792d7, which held the
 compact top too and shared the machine, was on course for about six hours,
 so the compact top got its own target in the same checkout; on 3b2804e,
-`make signoff` then `make signoff-compact` took 3 h 29 min and 26 min on 8
-cores with a release run beside them (runs/compact_1.4.rst). `CONFIGS` on its command line sets the order in which
+`make signoff` (then the six configurations) and `make signoff-compact`
+took 3 h 29 min and 26 min on 8 cores with a release run beside them
+(runs/compact_1.4.rst). Since that is under five hours, `make signoff` now
+runs both parts in that order (`make signoff-2to1`, the former `make
+signoff`, then `make signoff-compact`), and `make release` does the same
+under the release bars. The two parts ran on 3b2804e as two commands in one
+checkout; the joined target has not itself been run whole. `CONFIGS` on its command line sets the order in which
 the configurations are judged, except that the partition's configurations
 always go first, because the tops' levels, drc and lvs checks read their
 reports.
