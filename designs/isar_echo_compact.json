@@ -15,7 +15,7 @@
     "rtl/isar_ifft_butterfly.sv",
     "rtl/isar_ifft_twiddle.sv",
     "rtl/isar_ifft_twiddle_rom.sv",
-    "build/eco13/src/rtl/isar_intake.sv",
+    "rtl/isar_intake.sv",
     "rtl/isar_interpolator.sv",
     "rtl/isar_line_buffer.sv",
     "rtl/isar_line_receiver.sv",
@@ -64,29 +64,29 @@
   "bench": {
     "top": "isar_echo_tb",
     "files": [
-      "build/eco13/src/tb/isar_echo_tb.sv"
+      "tb/isar_echo_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco13/src/tests/cases"
+      "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +cases=build/eco13/src/tests/cases",
-      "+test=behind +cases=build/eco13/src/tests/cases",
-      "+test=core_reset +cases=build/eco13/src/tests/cases",
-      "+test=link_reset +cases=build/eco13/src/tests/cases",
-      "+test=framing +cases=build/eco13/src/tests/cases",
-      "+test=reply_stall +cases=build/eco13/src/tests/cases",
-      "+test=clip +cases=build/eco13/src/tests/cases",
-      "+test=angles +cases=build/eco13/src/tests/cases",
-      "+test=two_targets +cases=build/eco13/src/tests/cases",
-      "+test=random +cases=build/eco13/src/tests/cases",
-      "+test=reply_stall +test_mode +cases=build/eco13/src/tests/cases",
-      "+test=short_reset +test_mode +cases=build/eco13/src/tests/cases"
+      "+test=workload",
+      "+test=behind",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=framing",
+      "+test=reply_stall",
+      "+test=clip",
+      "+test=angles",
+      "+test=two_targets",
+      "+test=random",
+      "+test=reply_stall +test_mode",
+      "+test=short_reset +test_mode"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco13/src/model/isar_model.py",
+  "model": "model/isar_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

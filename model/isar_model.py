@@ -32,6 +32,7 @@ REGISTER_STATUS = 1
 REGISTER_PULSE_COUNT = 2
 REGISTER_ERROR_COUNT = 3
 REGISTER_TARGET_ENABLE = 4
+REGISTER_LATE_COUNT = 5
 
 CONTROL = 0
 ASPECT = 1
@@ -48,6 +49,8 @@ OP_WAIT_ECHOES = 5
 OP_WAIT_REPLIES = 6
 OP_AT_READY = 7
 OP_RESET_IN_PULSE = 8
+OP_REPEAT = 9
+OP_ZERO_ECHOES = 10
 OP_END = 15
 
 
@@ -330,93 +333,307 @@ ZERO_CYCLES = 520
 GATHER_CYCLES = 260
 CFG_CREDITS = 8
 REPLY_ENTRIES = 4
-LINK_FIFO_ESTIMATE = 4
+LINK_FIFO_WORDS = 16
 MARGIN_NS = 30 * LINK_NS
+LATE_LIMIT = 0xFFFF                 # LATE_COUNT holds here until core reset
+
+# ERROR BOUNDS OF THE ESTIMATES (ns)
+HEAD_ZONE = 2 * CORE_NS             # either count is allowed this close to the end of a cause
+FULL_SPREAD = 3 * LINK_NS           # the link side sees a pop through a synchronizer
+GATHER_SPREAD = 160 * CORE_NS
+ZERO_SPREAD = 12 * CORE_NS
+READY_SPREAD = 2 * LINK_NS
+CORE_RESET_SPREAD = 2 * CORE_NS + LINK_NS
+LINK_RESET_SPREAD = 2 * LINK_NS
+REPLY_EARLY = 2.5 * LINK_NS         # the serializer offers a reply 3 to 4 link edges after word 1
+REPLY_LATE = 0.5 * LINK_NS
+SPACE_LATE = 4 * CORE_NS            # the intake sees a free reply entry through a synchronizer
+HOLD_SPREAD = LINK_NS
+ECHO_WAIT_SPREAD = 10 * CORE_NS
+REPLY_WAIT_SPREAD = 2 * LINK_NS
+PULSE_WAIT_SPREAD = CORE_NS
+UNBOUNDED = 1e12                    # a wait of unknown length
+
+
+class Moment(float):
+    """Estimated time in ns with bounds on its error.
+
+    The error is the sum of the errors of the uncertain steps of the timeline
+    that the moment follows from (steps, ranges of step numbers in its log),
+    each between its own early and late bound, and an error of its own, at
+    most early before and late after the estimate. excess(a, b) bounds how
+    far a may pass b beyond the difference of the estimates.
+    """
+
+    def __new__(cls, value, steps=(), early=0.0, late=0.0, log=None):
+        moment = super().__new__(cls, value)
+        moment.steps = steps
+        moment.early = early
+        moment.late = late
+        moment.log = log
+        return moment
+
+    def __add__(self, other):
+        if isinstance(other, Moment):
+            raise TypeError("two moments cannot be added")
+        return Moment(float(self) + other, self.steps, self.early, self.late, self.log)
+
+    __radd__ = __add__
+
+    def __sub__(self, other):
+        if isinstance(other, Moment):
+            return float(self) - float(other)
+        return Moment(float(self) - other, self.steps, self.early, self.late, self.log)
+
+    def spread(self, early, late=None):
+        """The same estimate with an own error added."""
+        late = early if late is None else late
+        return Moment(self, self.steps, self.early + early, self.late + late, self.log)
+
+    def step(self, early, late=None):
+        """The same estimate after an uncertain step that the moments following from it share."""
+        late = early if late is None else late
+        return Moment(self, with_step(self.steps, self.log.add(early, late)), self.early, self.late, self.log)
+
+
+class StepLog:
+    """Error bounds of the uncertain steps of one timeline, summed up to each step."""
+
+    def __init__(self):
+        self.early = [0.0]
+        self.late = [0.0]
+
+    def add(self, early, late):
+        self.early.append(self.early[-1] + early)
+        self.late.append(self.late[-1] + late)
+        return len(self.early) - 2
+
+
+def with_step(steps, step):
+    if steps and steps[-1][1] == step - 1:
+        return steps[:-1] + ((steps[-1][0], step),)
+    return steps + ((step, step),)
+
+
+def moment(value):
+    return value if isinstance(value, Moment) else Moment(value)
+
+
+def excess(a, b):
+    """How far a may pass b beyond the difference of their estimates."""
+    a, b = moment(a), moment(b)
+    total = a.late + b.early
+    if a.steps == b.steps:
+        return total
+    log = a.log or b.log
+    edges = sorted([(first, 0, 1) for first, _ in a.steps] + [(last + 1, 0, -1) for _, last in a.steps]
+                   + [(first, 1, 1) for first, _ in b.steps] + [(last + 1, 1, -1) for _, last in b.steps])
+    inside = [0, 0]
+    previous = None
+    for point, side, change in edges:
+        if previous is not None and point > previous:
+            if inside[0] and not inside[1]:
+                total += log.late[point] - log.late[previous]
+            elif inside[1] and not inside[0]:
+                total += log.early[point] - log.early[previous]
+        inside[side] += change
+        previous = point
+    return total
+
+
+def latest(*times):
+    """The latest of times. The real value is never below the chosen one's, and its own late error
+    covers each other time by as much as that one may pass the chosen one."""
+    times = [moment(t) for t in times]
+    first = max(times)
+    late = first.late
+    for time in times:
+        late = max(late, excess(time, first) - first.early - float(first - time))
+    return Moment(first, first.steps, first.early, late, first.log)
+
+
+def earliest(*times):
+    times = [moment(t) for t in times]
+    first = min(times)
+    early = first.early
+    for time in times:
+        early = max(early, excess(first, time) - first.late - float(time - first))
+    return Moment(first, first.steps, early, first.late, first.log)
+
+
+def either(chosen, other):
+    """One of two outcomes that the timing does not settle, estimated as chosen."""
+    chosen, other = moment(chosen), moment(other)
+    gap = float(other - chosen)
+    late = max(chosen.late, gap + excess(other, chosen) - chosen.early)
+    early = max(chosen.early, -gap + excess(chosen, other) - chosen.late)
+    return Moment(chosen, chosen.steps, early, late, chosen.log)
+
+
+def before(a, b, zone=0.0):
+    """a is surely earlier than b, by more than zone."""
+    return float(b - a) > excess(a, b) + zone
 
 
 class Timeline:
     """Estimated times of the link driver and the intake.
 
-    Only used to keep a script deterministic: reset placement, STATUS
-    values and the idle rule of timed descriptors. Times are in ns from
-    the release of the testbench's first reset.
+    Used to keep a script deterministic: reset placement, STATUS values, the
+    idle rule of timed descriptors and the descriptors that LATE_COUNT
+    counts. Times are in ns from the release of the testbench's first reset,
+    each with bounds on its error, and only what holds within the bounds is
+    taken as known.
     """
 
     def __init__(self, stall=False):
         self.stall = stall
-        self.now = 0.0
-        self.link_ready = 4 * LINK_NS
-        self.last_transfer = 0.0
-        self.intake_free = 0.0
-        self.zero_done = ZERO_CYCLES * CORE_NS
+        self.log = StepLog()
+        self.now = Moment(0.0, log=self.log)
+        self.link_ready = Moment(4 * LINK_NS, log=self.log)
+        self.last_transfer = self.now
+        self.intake_free = Moment(0.0, log=self.log)
+        self.zero_done = Moment(ZERO_CYCLES * CORE_NS, log=self.log).step(ZERO_SPREAD)
         self.last_take = None
-        self.processed = deque(maxlen=LINK_FIFO_ESTIMATE)
+        self.gather_end = None        # end of the hold of configuration words behind the last take
+        self.processed = deque(maxlen=LINK_FIFO_WORDS)
         self.cfg_words = [0] * TARGETS
         self.holds = []
         self.replies = []             # per entry: [produced, serializer take, delivered]
-        self.reply_free = 0.0
+        self.reply_free = Moment(0.0, log=self.log)
         self.busy = []                # per pulse: [take, end of busy]
         self.echo_takes = []          # take of every expected echo
+        self.head = None              # earliest take of the last descriptor, at the end of its first cycle at the head
+        self.verdict = None           # "held", "free", or None where the bounds leave it open
 
     # link driver
+    def settle(self, time, shared=True):
+        """Move now to a time that the link driver reaches by waiting for it. Its own error
+        becomes a step, which every later time shares, except where the intake paces the link
+        driver, because those steps would add up."""
+        steps = time.steps
+        if shared and (time.early or time.late):
+            self.now = Moment(time, with_step(steps, self.log.add(time.early, time.late)), 0.0, 0.0, self.log)
+        else:
+            self.now = Moment(time, steps, time.early, time.late, self.log)
+
     def transfer(self, idle):
-        time = max(self.now + idle * LINK_NS, self.link_ready)
-        if len(self.processed) == LINK_FIFO_ESTIMATE:
-            time = max(time, self.processed[0])
-        time += LINK_NS
-        self.now = self.last_transfer = time
-        return time
+        time = latest(self.now + idle * LINK_NS, self.link_ready)
+        paced = len(self.processed) == LINK_FIFO_WORDS and self.processed[0] + FULL_SPREAD > time
+        if len(self.processed) == LINK_FIFO_WORDS:
+            time = latest(time, self.processed[0].spread(FULL_SPREAD))
+        self.settle(time + LINK_NS, shared=not paced)
+        self.last_transfer = self.now
+
+        # once a word has gone, the link was ready earlier
+        self.link_ready = self.now
+        return self.now
 
     def gap_cycles(self, previous):
         return (self.now - previous) / LINK_NS
 
     # intake
     def process(self, role, target=None):
-        time = max(self.now + CROSSING_CYCLES * CORE_NS, self.intake_free + CORE_NS)
-        if role in ("header", "descriptor"):
-            time = self.reply_space(time)
+        # The crossing takes 3 or 4 edges, estimated as 4 cycles.
+        arrival = (self.now + CROSSING_CYCLES * CORE_NS).spread(2 * CORE_NS, 0.0)
+        time = latest(arrival, self.intake_free + CORE_NS)
         if role == "descriptor":
+            self.head = time
+        if role in ("header", "descriptor"):
+            time, space = self.reply_space(time)
+        if role == "descriptor":
+            verdicts = [space, self.cause_verdict(self.zero_done)]
             if self.last_take is not None:
-                time = max(time, self.last_take + PULSE_SPACING * CORE_NS)
-            time = max(time, self.zero_done)
+                spacing = self.last_take + PULSE_SPACING * CORE_NS
+                verdicts.append(self.cause_verdict(spacing))
+                time = latest(time, spacing)
+            time = latest(time, self.zero_done)
+            if "held" in verdicts:
+                self.verdict = "held"
+            elif all(v == "free" for v in verdicts):
+                self.verdict = "free"
+            else:
+                self.verdict = None
             self.last_take = time
+            self.gather_end = None
             self.cfg_words = [0] * TARGETS
             self.busy.append([time, time + (ECHO_END + 4) * CORE_NS])
             self.echo_takes.append(time)
         if role == "cfg":
             self.cfg_words[target] += 1
             if self.cfg_words[target] > CFG_CREDITS and self.last_take is not None:
-                time = max(time, self.last_take + GATHER_CYCLES * CORE_NS)
+                if self.gather_end is None:
+                    self.gather_end = (self.last_take + GATHER_CYCLES * CORE_NS).step(GATHER_SPREAD)
+                time = latest(time, self.gather_end)
         self.intake_free = time
         self.processed.append(time)
         return time
 
+    def cause_verdict(self, end):
+        """Whether a cause that lasts until end holds the descriptor at the head."""
+        if before(self.head, end, HEAD_ZONE):
+            return "held"
+        if before(end, self.head, HEAD_ZONE):
+            return "free"
+        return None
+
     def reply_space(self, time):
+        start = time
         while True:
             waiting = [entry[1] for entry in self.replies if entry[0] <= time < entry[1]]
             if len(waiting) < REPLY_ENTRIES:
-                return time
-            time = min(waiting)
+                break
+            time = earliest(*waiting).spread(0.0, SPACE_LATE)
+
+        # entries surely and possibly in the reply FIFO at start
+        surely = 0
+        possibly = []
+        for produced, take, _ in self.replies:
+            if before(start, produced, HEAD_ZONE) or before(take.spread(0.0, SPACE_LATE), start, HEAD_ZONE):
+                continue
+            possibly.append(take)
+            if before(produced, start, HEAD_ZONE) and before(start, take, HEAD_ZONE):
+                surely += 1
+        if surely >= REPLY_ENTRIES:
+            space = "held"
+        elif len(possibly) < REPLY_ENTRIES:
+            space = "free"
+        else:
+            # The wait may be anything from none to the take that leaves a free entry
+            # when every entry that may be waiting is there.
+            space = None
+            longest = sorted(possibly, key=float)[len(possibly) - REPLY_ENTRIES]
+            time = either(either(time, start), latest(start, longest))
+        return time, space
+
+    def reply(self, produced):
+        take = latest((produced + 3 * LINK_NS).spread(REPLY_EARLY, REPLY_LATE), self.reply_free)
+        first = self.hold_end(take)
+        second = self.hold_end(first + LINK_NS)
+        delivered = second + LINK_NS
+        if self.stall:
+            # random reply_ready stalls in these runs
+            delivered = delivered.spread(0.0, UNBOUNDED)
+        self.reply_free = delivered
+        self.replies.append([produced, take, delivered])
 
     def hold_end(self, time):
         moved = True
         while moved:
             moved = False
             for start, end in self.holds:
+                settled = before(time, start) or before(end, time) or (before(start, time) and before(time, end))
                 if start <= time < end:
-                    time, moved = end, True
+                    time, moved = end if settled else either(end, time), True
+                elif not settled:
+                    time = either(time, end)
         return time
 
-    def reply(self, produced):
-        take = max(produced + 3 * LINK_NS, self.reply_free)
-        first = self.hold_end(take)
-        second = self.hold_end(first + LINK_NS)
-        delivered = second + LINK_NS
-        self.reply_free = delivered
-        self.replies.append([produced, take, delivered])
-
     def hold(self, cycles):
-        self.holds.append((self.now, self.now + cycles * LINK_NS))
+        # reply_ready falls at the next rising link edge
+        start = self.now.step(HOLD_SPREAD)
+        if any(not before(delivered, self.now + 0.5 * LINK_NS) for _, _, delivered in self.replies):
+            raise GeneratorError("reply_ready held while a reply may still be on its way")
+        self.holds.append((start, start + cycles * LINK_NS))
 
     def held_through(self, start, end):
         return any(s <= start and end < e for s, e in self.holds)
@@ -425,40 +642,61 @@ class Timeline:
     def idle(self, cycles):
         self.now += cycles * LINK_NS
 
+    # The testbench ends every wait at a falling link edge, a cycle later when it need not wait.
     def wait_echo(self, index):
         take = self.echo_takes[index]
-        self.now = max(self.now, take + (ECHO_END + 8) * CORE_NS)
+        self.settle(latest(self.now.step(LINK_NS), self.seen(take, take + (ECHO_END + 8) * CORE_NS, ECHO_WAIT_SPREAD)))
 
     def wait_reply(self, entry):
-        self.now = max(self.now, self.replies[entry][2] + LINK_NS)
+        delivered = self.replies[entry][2]
+        self.settle(latest(self.now.step(LINK_NS), self.seen(delivered, delivered + LINK_NS, REPLY_WAIT_SPREAD)))
+
+        # Every awaited reply has left by now, which also bounds those that random stalls left open.
+        for item in self.replies[:entry + 1]:
+            for k in (1, 2):
+                item[k] = Moment(item[k], self.now.steps, UNBOUNDED, max(0.0, self.now - item[k]), self.log)
+        if entry == len(self.replies) - 1:
+            self.reply_free = self.replies[entry][2]
+
+    @staticmethod
+    def seen(event, end, spread):
+        """Time at which the testbench sees an event, the same for every wait on it."""
+        if getattr(event, "seen_at", None) is None:
+            event.seen_at = end.step(spread)
+        return event.seen_at
+
+    def wait_none(self):
+        self.now = self.now.step(LINK_NS)
+
+    def wait_pulse(self, take, cycle):
+        self.settle(latest(self.now, (take + cycle * CORE_NS).step(PULSE_WAIT_SPREAD)))
 
     # resets
     def core_reset(self, cycles):
         start = self.now
-        release = start + cycles * CORE_NS
         for pulse in self.busy:
             pulse[1] = min(pulse[1], start)
-        self.now = release
-        self.link_ready = release + 3 * CORE_NS + 3 * LINK_NS
-        self.intake_free = release + 3 * CORE_NS
-        self.zero_done = release + ZERO_CYCLES * CORE_NS
+        self.settle((self.now + cycles * CORE_NS).step(CORE_RESET_SPREAD))
+        release = self.now
+        self.link_ready = (release + 3 * CORE_NS + 3 * LINK_NS).spread(READY_SPREAD)
+        self.intake_free = (release + 3 * CORE_NS).spread(2 * CORE_NS)
+        self.zero_done = (release + ZERO_CYCLES * CORE_NS).step(ZERO_SPREAD)
         self.last_take = None
         self.processed.clear()
         self.cfg_words = [0] * TARGETS
 
     def link_reset(self, cycles):
-        start = self.now
-        release = start + cycles * LINK_NS
-        self.now = release
-        self.link_ready = release + 3 * LINK_NS + 3 * CORE_NS
-        self.intake_free = max(self.intake_free, release + 3 * CORE_NS)
+        self.settle((self.now + cycles * LINK_NS).step(LINK_RESET_SPREAD))
+        release = self.now
+        self.link_ready = (release + 3 * LINK_NS + 3 * CORE_NS).spread(READY_SPREAD)
+        self.intake_free = latest(self.intake_free, (release + 3 * CORE_NS).spread(2 * CORE_NS))
         self.processed.clear()
         self.reply_free = release
 
     def cancel_replies(self, keep):
         del self.replies[keep:]
         if self.replies:
-            self.reply_free = max(self.reply_free, self.replies[-1][2])
+            self.reply_free = latest(self.reply_free, self.replies[-1][2])
 
     # STATUS
     def status(self, time):
@@ -493,7 +731,7 @@ class EchoModel:
         self.inside_packet = False
         self.link_dropping = False
         self.previous_transfer = 0.0
-        self.descriptor_take = None
+        self.zero_echoes = []
         self.clear_core()
 
     def clear_core(self):
@@ -501,6 +739,8 @@ class EchoModel:
             target.reset()
         self.pulse_count = 0
         self.error_count = 0
+        self.late_count = 0
+        self.late_known = True
         self.enable_bits = [0] * TARGETS
         self.clear_intake()
 
@@ -509,9 +749,12 @@ class EchoModel:
         self.header = 0
         self.cut = None
         self.packet_done = 0.0
+        self.packet_pulse = False
+        self.pending = None
 
-    def finish(self, time):
+    def finish(self, time, pulse=False):
         self.packet_done = time
+        self.packet_pulse = pulse
 
     # link words
     def word(self, data, last, idle=0, timed=False):
@@ -520,7 +763,7 @@ class EchoModel:
         self.timeline.transfer(idle)
         self.previous_transfer = self.timeline.now
         self.inside_packet = not last
-        self.descriptor_take = None
+        self.pending = None
 
         if self.link_dropping:
             if timed:
@@ -565,8 +808,16 @@ class EchoModel:
         self.length = data & 0xFFF
 
         if kind == KIND_DESCRIPTOR and self.length == 0 and last:
-            time = self.timeline.process("descriptor")
+            snapshot = self.snapshot()
+            line = self.timeline
+            time = line.process("descriptor")
+            count = self.late_count
+            if line.verdict == "held":
+                self.late_count = min(count + 1, LATE_LIMIT)
+            elif line.verdict is None and count != LATE_LIMIT:
+                self.late_known = False
             self.take_pulse(time)
+            self.pending = (snapshot, line.head, time, line.verdict, count)
             return
         time = self.timeline.process("header")
 
@@ -648,7 +899,7 @@ class EchoModel:
         time = self.timeline.process("word")
         address = data & 0xFF
         # range before link_last
-        if address > REGISTER_TARGET_ENABLE:
+        if address > REGISTER_LATE_COUNT:
             self.error(ERROR_RANGE, last, time)
         elif not last:
             self.error(ERROR_LONG, last, time)
@@ -666,6 +917,10 @@ class EchoModel:
             return self.pulse_count
         if address == REGISTER_ERROR_COUNT:
             return self.error_count
+        if address == REGISTER_LATE_COUNT:
+            if not self.late_known:
+                raise GeneratorError("LATE_COUNT read after a descriptor that the timing may or may not count")
+            return self.late_count
         if None in self.enable_bits:
             raise GeneratorError("TARGET_ENABLE read after a cut CONTROL write")
         return sum(bit << i for i, bit in enumerate(self.enable_bits))
@@ -696,8 +951,55 @@ class EchoModel:
             info.append((enabled, delay))
         self.echoes.append([pack_sample(sample) for sample in window])
         self.pulse_info.append(info)
-        self.descriptor_take = time
-        self.finish(time)
+        self.finish(time, pulse=True)
+
+    def snapshot(self):
+        line = self.timeline
+        return dict(registers=[list(target.registers) for target in self.targets],
+                    pulse_count=self.pulse_count, echoes=len(self.echoes), packet_done=self.packet_done,
+                    packet_pulse=self.packet_pulse, last_take=line.last_take, cfg_words=list(line.cfg_words),
+                    busy=len(line.busy), intake_free=line.intake_free, processed=list(line.processed))
+
+    def restore(self, snapshot):
+        """Undo the pulse of a descriptor that a link reset cuts before it is taken."""
+        line = self.timeline
+        for target, registers in zip(self.targets, snapshot["registers"]):
+            target.registers = registers
+        self.pulse_count = snapshot["pulse_count"]
+        del self.echoes[snapshot["echoes"]:]
+        del self.pulse_info[snapshot["echoes"]:]
+        del line.echo_takes[snapshot["echoes"]:]
+        del line.busy[snapshot["busy"]:]
+        self.packet_done = snapshot["packet_done"]
+        self.packet_pulse = snapshot["packet_pulse"]
+        line.last_take = snapshot["last_take"]
+        line.cfg_words = snapshot["cfg_words"]
+        line.intake_free = snapshot["intake_free"]
+        line.processed.clear()
+        line.processed.extend(snapshot["processed"])
+
+    def cut_descriptor(self, start):
+        """A link reset with a descriptor as the last word sent."""
+        snapshot, head, take, verdict, count = self.pending
+        self.pending = None
+        assertion = self.reset_assertion(start)
+        if before(take, assertion, HEAD_ZONE):
+            return
+        if not before(assertion, take, HEAD_ZONE):
+            raise GeneratorError("link reset too close to the take of a descriptor")
+
+        # Cut before it was taken, so no pulse. It counts if it was held before the reset.
+        self.restore(snapshot)
+        if verdict == "held":
+            if before(assertion, head - CORE_NS, HEAD_ZONE):
+                self.late_count = count
+            elif not before(head, assertion, HEAD_ZONE) and self.late_count != count:
+                self.late_known = False
+
+    @staticmethod
+    def reset_assertion(start):
+        # The testbench asserts a reset a quarter period after the next rising link edge.
+        return (start + 1.25 * LINK_NS).spread(0.5 * LINK_NS)
 
     # events
     def core_reset(self, cycles):
@@ -729,20 +1031,30 @@ class EchoModel:
         self.clear_core()
 
     def reset_in_pulse(self, cycles, cycle):
-        # The testbench counts the cycle from the echo_mark of the descriptor just sent.
-        if self.descriptor_take is None:
-            raise GeneratorError("reset in a pulse that does not follow its descriptor")
+        # The testbench counts the cycle from the next echo_mark, in cycle 2 of its pulse, and
+        # starts to wait for it at the falling link edge after the last step.
         if cycle < 3:
             raise GeneratorError("reset in a pulse before its cycle 3")
         line = self.timeline
-        line.now = max(line.now, self.descriptor_take + cycle * CORE_NS)
-        self.descriptor_take = None
+        start = line.now + 0.5 * LINK_NS
+        coming = [take for take in line.echo_takes if not before(take + 2 * CORE_NS, start)]
+        if not coming:
+            raise GeneratorError("reset in a pulse with no pulse to come")
+        if not before(start, coming[0] + 2 * CORE_NS):
+            raise GeneratorError("reset in a pulse whose echo_mark may come before the testbench waits for it")
+        line.wait_pulse(coming[0], cycle)
         self.core_reset(cycles)
 
     def link_reset(self, cycles):
         line = self.timeline
         start = line.now
-        if self.packet_done > start - MARGIN_NS:
+        if self.pending is not None:
+            self.cut_descriptor(start)
+        if self.packet_pulse:
+            # a descriptor needs only to be taken before the reset
+            if not before(self.packet_done, self.reset_assertion(start), HEAD_ZONE):
+                raise GeneratorError("link reset too close to the take of a descriptor")
+        elif self.packet_done > start - MARGIN_NS:
             raise GeneratorError("link reset too close to the end of a packet")
 
         if self.replies_awaited & 1:
@@ -780,6 +1092,8 @@ class EchoModel:
             raise GeneratorError("wait for more echoes than expected")
         if count:
             self.timeline.wait_echo(count - 1)
+        else:
+            self.timeline.wait_none()
         self.echoes_awaited = max(self.echoes_awaited, count)
 
     def wait_replies(self, count):
@@ -787,6 +1101,8 @@ class EchoModel:
             raise GeneratorError("wait for more reply words than expected")
         if count:
             self.timeline.wait_reply((count - 1) // 2)
+        else:
+            self.timeline.wait_none()
         self.replies_awaited = max(self.replies_awaited, count)
 
     def status_known(self):
@@ -797,9 +1113,29 @@ class EchoModel:
         except GeneratorError:
             return None
 
+    def late_known_value(self):
+        """LATE_COUNT that a read sent now would return, or None where timing decides it."""
+        return self.late_count if self.late_known else None
+
+    # zero echoes
+    def declare_zero_echoes(self, first, count):
+        self.zero_echoes.append((first, count))
+
+    def listed_echoes(self):
+        """Echoes that echo.hex lists with their numbers, all but those declared zero, which must be zero."""
+        zero = set()
+        for first, count in self.zero_echoes:
+            if first + count > len(self.echoes):
+                raise GeneratorError("zero echoes declared past the last echo")
+            for index in range(first, first + count):
+                if any(self.echoes[index]) or index in zero:
+                    raise GeneratorError("echo %d declared zero twice or not zero" % index)
+                zero.add(index)
+        return [(index, echo) for index, echo in enumerate(self.echoes) if index not in zero]
+
     # scripts
     def run(self, entries):
-        for entry in entries:
+        for entry in expand(entries):
             op, arg, timed, last, data = split_entry(entry)
             if op == OP_WORD:
                 self.word(data, last, arg, timed)
@@ -819,6 +1155,8 @@ class EchoModel:
                 pass
             elif op == OP_RESET_IN_PULSE:
                 self.reset_in_pulse(arg, data)
+            elif op == OP_ZERO_ECHOES:
+                self.declare_zero_echoes(data, arg)
             elif op == OP_END:
                 break
             else:
@@ -827,6 +1165,25 @@ class EchoModel:
 
 
 # SCRIPT ENTRIES
+
+def expand(entries):
+    """Script entries with every repeated block written out."""
+    position = 0
+    while position < len(entries):
+        op, arg, _, _, data = split_entry(entries[position])
+        if op != OP_REPEAT:
+            yield entries[position]
+            position += 1
+            continue
+        block = entries[position + 1:position + 1 + arg]
+        if not arg or len(block) != arg or split_entry(block[-1])[0] == OP_AT_READY:
+            raise ValueError("repeated block at entry %d is cut" % position)
+        if any(split_entry(e)[0] in (OP_REPEAT, OP_ZERO_ECHOES, OP_END) for e in block):
+            raise ValueError("repeated block at entry %d holds op 9, 10 or 15" % position)
+        for _ in range(data):
+            yield from block
+        position += 1 + arg
+
 
 def script_entry(op, arg=0, data=0, last=0, timed=0):
     assert 0 <= arg < 1 << 16 and 0 <= data <= MASK32

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import isar_model as isar
 from isar_model import (GeneratorError, KIND_DESCRIPTOR, KIND_GRID, KIND_MOTION, KIND_READ,
                         REGISTER_ID, REGISTER_STATUS, REGISTER_PULSE_COUNT,
-                        REGISTER_ERROR_COUNT, REGISTER_TARGET_ENABLE,
+                        REGISTER_ERROR_COUNT, REGISTER_TARGET_ENABLE, REGISTER_LATE_COUNT,
                         CONTROL, ASPECT, RANGE, RANGE_RATE, PHASE, header)
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -117,18 +117,50 @@ class Case:
     def end(self):
         self.emit(isar.script_entry(isar.OP_END))
 
+    def late(self, expected, idle=0):
+        """Read of LATE_COUNT, with the count that the scenario intends."""
+        if self.model.late_known_value() != expected:
+            raise GeneratorError("LATE_COUNT is %s where the run expects %d"
+                                 % (self.model.late_known_value(), expected))
+        self.read(REGISTER_LATE_COUNT, idle)
+
+    def repeat(self, times, block):
+        """Emit block once under op 9 and run it times in the model."""
+        index = len(self.entries)
+        self.emit(None)
+        block()
+        written = self.entries[index + 1:]
+        entries = self.entries
+        for _ in range(times - 1):
+            self.entries = []
+            block()
+            if [e for e, _ in self.entries] != [e for e, _ in written]:
+                raise GeneratorError("repeated block differs between repetitions")
+        self.entries = entries
+        self.entries[index] = (isar.script_entry(isar.OP_REPEAT, len(written), times), self.entries[index][1])
+
+    def zero_echoes(self, block):
+        """Run block, and declare its echoes zero with op 10 ahead of it, so that echo.hex leaves them out."""
+        index = len(self.entries)
+        first = len(self.model.echoes)
+        self.emit(None)
+        block()
+        count = len(self.model.echoes) - first
+        self.entries[index] = (isar.script_entry(isar.OP_ZERO_ECHOES, count, first), self.entries[index][1])
+        self.model.declare_zero_echoes(first, count)
+
     # output
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
-        echoes, replies = self.model.echoes, self.model.replies
+        echoes, replies = self.model.listed_echoes(), self.model.replies
         script = [GENERATED]
         for entry, comment in self.entries:
             if comment:
                 script.append("// " + comment)
             script.append("%016x" % entry)
-        counts = [GENERATED] + ["%08x" % n for n in (len(self.entries), len(echoes), len(replies))]
+        counts = [GENERATED] + ["%08x" % n for n in (len(self.entries), len(self.model.echoes), len(replies))]
         echo_lines = [GENERATED]
-        for number, echo in enumerate(echoes):
+        for number, echo in echoes:
             echo_lines.append("// echo %d" % number)
             echo_lines += ["%08x" % word for word in echo]
         reply_lines = [GENERATED] + ["%09x" % ((last << 32) | data) for last, data in replies]
@@ -137,7 +169,7 @@ class Case:
                             ("echo.hex", echo_lines), ("reply.hex", reply_lines)):
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        return len(self.entries), len(echoes), len(replies)
+        return len(self.entries), len(self.model.echoes), len(replies)
 
 
 # STIMULUS
@@ -207,6 +239,7 @@ def run_workload(case):
     case.motion(3, 0, motion_words(1, 60000, 45, 215.9, -0.3, 0xF000, -40))
     case.read(REGISTER_ID)
     case.read(REGISTER_TARGET_ENABLE)
+    case.late(0)
 
     case.note("20 descriptors, one every 256 link cycles, paced to 512 core cycles")
     case.timed_descriptor()
@@ -215,6 +248,8 @@ def run_workload(case):
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_STATUS, idle=100)
+    case.note("256 link cycles are 481 core cycles, so each descriptor after the first waits for the spacing")
+    case.late(19)
     case.end()
 
 
@@ -225,6 +260,7 @@ def run_behind(case):
     case.full_grid(1, grids[1])
     case.motion(0, 0, motion_words(1, 3000, 0, 60.5, 0.0, 0x2000, 0))
     case.motion(1, 0, motion_words(1, 50000, 200, 200.75, 2.0, 0x4000, 900))
+    credit_wait(case)
 
     case.note("pulse 0, with rows 15 to 17 of target 0, its motion and target 1's enable sent right behind")
     case.timed_descriptor()
@@ -251,6 +287,19 @@ def run_behind(case):
     case.read(REGISTER_PULSE_COUNT)
     behind_gather(case)
     case.end()
+
+
+def credit_wait(case):
+    case.note("pulse, then twelve one-sample grid writes of target 0 whose samples look like descriptors")
+    case.timed_descriptor()
+    # Row 0 is never read at these aspects. The partition holds the writes until the gather
+    # has ended, so the ninth sample waits at the head for a credit, inside a packet.
+    for x in range(12):
+        case.grid(0, x, [isar.unpack_sample(header(KIND_DESCRIPTOR, 0x60 + x))])
+    case.note("descriptor held by the credit wait and the spacing, counted once")
+    case.descriptor()
+    case.late(1)
+    case.wait_replies()
 
 
 def late_samples(target):
@@ -304,6 +353,7 @@ def run_core_reset(case):
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_ERROR_COUNT)
     case.read(REGISTER_TARGET_ENABLE)
+    case.late(1)
     case.wait_replies()
 
     case.note("grid write of target 1, cut by a core reset after 700 samples")
@@ -322,7 +372,8 @@ def run_core_reset(case):
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_ERROR_COUNT)
     case.read(REGISTER_TARGET_ENABLE)
-    case.note("pulse with every target disabled by the reset")
+    case.late(0)
+    case.note("pulse with every target disabled by the reset, held until the windows are zeroed")
     case.descriptor()
 
     case.note("reload and enable target 0, then pulses")
@@ -332,6 +383,7 @@ def run_core_reset(case):
     case.descriptor(idle=100)
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    case.late(2)
     idle_reset(case)
     case.end()
 
@@ -349,19 +401,198 @@ def run_link_reset(case):
     case.stream([header(KIND_GRID, case.next_tag(), 0, 2049), 0] + [isar.pack_sample(s) for s in reload[:300]])
     case.link_reset(8)
 
-    case.note("read taken in the first cycle of link_ready")
+    case.note("read of LATE_COUNT taken in the first cycle of link_ready")
     case.at_ready()
+    case.late(0)
     case.read(REGISTER_ID)
     case.read(REGISTER_PULSE_COUNT)
 
     case.full_grid(0, reload)
-    case.note("pulses 1 and 2")
+    case.wait_replies()
+    case.note("pulses 1 and 2, the second held by the pulse spacing")
     case.timed_descriptor()
     case.descriptor(idle=100)
+    cut_while_held(case)
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_ERROR_COUNT)
+    late_hold(case)
     case.end()
+
+
+def cut_while_held(case):
+    case.note("descriptor right behind pulse 2, held by the spacing and cut by a link reset in the middle of its wait")
+    case.descriptor()
+    line = case.model.timeline
+    middle = line.last_take - (isar.PULSE_SPACING // 2) * isar.CORE_NS
+    case.idle(int((middle - line.now) / isar.LINK_NS))
+    case.link_reset(8)
+    case.note("LATE_COUNT in the first cycle of link_ready still counts the descriptor that the reset cut")
+    case.at_ready()
+    case.late(2)
+    case.read(REGISTER_PULSE_COUNT)
+
+
+def loop_cut(case):
+    """Descriptor held by the spacing, cut by a link reset once it is surely held."""
+    case.packet([header(KIND_DESCRIPTOR, 0x71)])
+    case.idle(3)
+    case.link_reset(1)
+
+
+def loop_pulse(case, idle):
+    case.packet([header(KIND_DESCRIPTOR, 0x70)], idle)
+
+
+def counts_exactly(case, steps):
+    # The trial counts from 0, because at 0xFFFF a descriptor that is not surely held
+    # leaves the count as it is.
+    trial = copy.deepcopy(case)
+    if trial.model.late_known_value() is None:
+        return False
+    trial.model.late_count = 0
+    try:
+        held = steps(trial)
+    except GeneratorError:
+        return False
+    return held is not None and trial.model.late_known_value() == held
+
+
+def least(check, limit=2048):
+    low, high = 0, limit
+    if not check(high):
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if check(middle):
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def most(check, limit=2048):
+    low, high = 0, limit
+    if not check(low):
+        return None
+    while low < high:
+        middle = (low + high + 1) // 2
+        if check(middle):
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+def loop_steps(cuts, idle, pulses=3):
+    def steps(case):
+        for _ in range(pulses):
+            loop_pulse(case, idle)
+            if case.model.timeline.verdict != "free":
+                return None
+            for _ in range(cuts):
+                loop_cut(case)
+        return pulses * cuts
+    return steps
+
+
+def pulse_steps(idle):
+    def steps(case):
+        loop_pulse(case, idle)
+        return 0 if case.model.timeline.verdict == "free" else None
+    return steps
+
+
+def cut_steps(case):
+    loop_cut(case)
+    return 1
+
+
+def held_steps(idle):
+    def steps(case):
+        loop_pulse(case, idle)
+        return 1 if case.model.timeline.verdict == "held" else None
+    return steps
+
+
+def late_hold(case):
+    case.note("target 0 disabled, so that the pulses of the loop below give zero echoes")
+    case.motion(0, CONTROL, [0])
+    case.wait_echoes()
+    case.wait_replies()
+
+    # Only the spacing outlasts a link reset, so a descriptor is taken every 512 core cycles or so,
+    # and as many as fit are cut before that.
+    cuts = 30
+    while True:
+        idle = least(lambda idle: counts_exactly(case, loop_steps(cuts, idle)))
+        if idle is not None:
+            break
+        cuts -= 1
+    need = 0xFFFE - case.model.late_known_value()
+
+    def block():
+        loop_pulse(case, idle)
+        for _ in range(cuts):
+            loop_cut(case)
+
+    def surely(steps):
+        if not counts_exactly(case, steps):
+            raise GeneratorError("the hold test needs descriptors that are surely held")
+        steps(case)
+
+    def one_more():
+        if not counts_exactly(case, cut_steps):
+            loop_pulse(case, least(lambda idle: counts_exactly(case, pulse_steps(idle))))
+        surely(cut_steps)
+
+    def loop():
+        case.note("loop of a descriptor taken at once, then %d descriptors held by its spacing, "
+                  "each cut by a link reset" % cuts)
+        case.repeat(need // cuts, block)
+        case.note("the last descriptors to 0xFFFE, then a read after one more")
+        loop_pulse(case, idle)
+        for _ in range(need % cuts):
+            loop_cut(case)
+        case.late(0xFFFE)
+        case.wait_replies()
+        one_more()
+        case.late(0xFFFF)
+        case.wait_replies()
+
+        case.note("link reset alone with LATE_COUNT at 0xFFFF, then a read from the first cycle of link_ready")
+        case.idle(40)
+        case.link_reset(8)
+        case.at_ready()
+        case.late(0xFFFF)
+        case.wait_replies()
+
+        case.note("a descriptor taken at once and %d held by its spacing, each cut by a link reset, "
+                  "none of them counted past 0xFFFF" % cuts)
+        surely(loop_steps(cuts, least(lambda idle: counts_exactly(case, loop_steps(cuts, idle, 1))), 1))
+        case.late(0xFFFF)
+        case.wait_replies()
+
+        # A read cannot share a cycle with a count, since it is answered from its word 1,
+        # so the read goes right behind a descriptor that is held as briefly as the schedule allows.
+        case.note("a descriptor sent as late as it is still surely held by the spacing, then a read right behind it")
+        if not counts_exactly(case, held_steps(0)):
+            loop_pulse(case, least(lambda idle: counts_exactly(case, pulse_steps(idle))))
+        surely(held_steps(most(lambda idle: counts_exactly(case, held_steps(idle)))))
+        case.late(0xFFFF)
+        case.wait_echoes()
+        case.wait_replies()
+
+        case.note("core reset, then LATE_COUNT from the first cycle of link_ready, and after a descriptor "
+                  "that waits for the zeroing")
+        case.idle(100)
+        case.core_reset(24)
+        case.at_ready()
+        case.late(0)
+        surely(held_steps(0))
+        case.late(1)
+
+    case.zero_echoes(loop)
 
 
 def run_framing(case):
@@ -378,6 +609,7 @@ def run_framing(case):
     case.note("reference pulse")
     case.timed_descriptor()
     case.read(REGISTER_ERROR_COUNT)
+    case.late(0)
 
     case.note("unknown kind with a payload that looks like packets")
     case.packet([header(7, case.next_tag(), 0, 3), header(KIND_DESCRIPTOR, 0x11),
@@ -426,11 +658,19 @@ def run_framing(case):
     case.packet([header(KIND_MOTION, case.next_tag(), 0, 2), 5, 1])
     case.read(REGISTER_ERROR_COUNT)
 
-    case.note("reads of undefined registers, then one with ignored upper bits")
-    for address in (0x05, 0x08, 0x0C, 0x80, 0xFF):
+    case.note("reads of undefined registers, then two with ignored upper bits")
+    for address in (0x06, 0x07, 0x08, 0x0C, 0x0D, 0x80, 0x85, 0xFF):
         case.read(address)
     case.read(0xFFFF_FF00 | REGISTER_ERROR_COUNT)
+    case.read(0x0000_0100 | REGISTER_LATE_COUNT)
     check()
+
+    case.note("descriptor, one of length 1 right behind it that is answered at once, then one held by the spacing")
+    count = case.model.late_known_value()
+    case.descriptor()
+    case.packet([header(KIND_DESCRIPTOR, case.next_tag(), 0, 1), header(KIND_DESCRIPTOR, 0x57)])
+    case.descriptor()
+    case.late(count + 2)
 
     case.note("descriptor with a non-zero length")
     case.packet([header(KIND_DESCRIPTOR, case.next_tag(), 0, 2), header(KIND_DESCRIPTOR, 0x31), header(KIND_DESCRIPTOR, 0x32)])
@@ -493,8 +733,12 @@ def run_framing(case):
     case.note("two faults at one word: range at word 1 against link_last, then length at the header")
     case.packet([header(KIND_GRID, case.next_tag(), 0, 34), 31 * isar.GRID_X + 32])
     case.packet([header(KIND_MOTION, case.next_tag(), 0, 4), RANGE_RATE])
-    case.stream([header(KIND_READ, case.next_tag(), 0, 1), 0x05])
+    case.stream([header(KIND_READ, case.next_tag(), 0, 1), 0x06])
     case.word(header(KIND_READ, 0x53, 0, 1), last=True)
+    case.read(REGISTER_ERROR_COUNT)
+    case.note("read of LATE_COUNT without link_last, long since release 1.1")
+    case.stream([header(KIND_READ, case.next_tag(), 0, 1), REGISTER_LATE_COUNT])
+    case.word(header(KIND_READ, 0x55, 0, 1), last=True)
     case.read(REGISTER_ERROR_COUNT)
     case.packet([header(KIND_READ, case.next_tag(), 0, 2)])
     case.packet([header(KIND_GRID, case.next_tag(), 0, 1)])
@@ -508,6 +752,7 @@ def run_framing(case):
                 + [isar.pack_sample(s) for s in new_values(rng, stored(start, 32) + [(0, 0)], 33)])
     case.word(header(KIND_DESCRIPTOR, 0x54), last=True)
     check()
+    reply_space(case)
 
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
@@ -515,8 +760,40 @@ def run_framing(case):
     case.end()
 
 
+def reply_space(case):
+    rng = case.rng
+    reads = (REGISTER_ID, REGISTER_PULSE_COUNT, REGISTER_ERROR_COUNT, REGISTER_TARGET_ENABLE, REGISTER_ID)
+    case.wait_echoes()
+    case.wait_replies()
+    count = case.model.late_known_value()
+
+    # With reply_ready low the reply port holds one reply and the reply FIFO four more.
+    case.note("reply_ready low, four reads, then a descriptor taken at once")
+    case.hold_replies(1200)
+    for address in reads[:4]:
+        case.read(address)
+    case.descriptor(idle=2)
+    case.note("fifth read after the spacing of that descriptor, then a descriptor held for reply space")
+    case.read(reads[4], idle=300)
+    case.descriptor(idle=5)
+    case.wait_replies()
+    case.late(count + 1)
+    case.wait_replies()
+
+    case.note("reply FIFO full again, a descriptor of length 1 and a grid write wait at the head")
+    case.hold_replies(600)
+    for address in reads:
+        case.read(address)
+    case.packet([header(KIND_DESCRIPTOR, case.next_tag(), 0, 1), 0], idle=5)
+    case.grid(0, 12, random_samples(rng, 64))
+    case.note("descriptor behind the grid write, taken at once when it reaches the head")
+    case.descriptor()
+    case.wait_replies()
+    case.late(count + 1)
+
+
 def run_reply_stall(case):
-    case.note("pulse with every target disabled")
+    case.note("pulse with every target disabled, held until the windows are zeroed")
     case.descriptor()
     case.wait_echoes()
 
@@ -543,7 +820,9 @@ def run_reply_stall(case):
         case.read(address)
     case.idle(40)
     case.link_reset(8)
+    case.note("read of LATE_COUNT in the first cycle of link_ready, still counting the first descriptor")
     case.at_ready()
+    case.late(1)
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_TARGET_ENABLE)
     case.read(REGISTER_ID)
@@ -555,7 +834,9 @@ def run_reply_stall(case):
     case.read(REGISTER_TARGET_ENABLE)
     case.idle(40)
     case.core_reset(16)
+    case.note("read of LATE_COUNT in the first cycle of link_ready, cleared by the core reset")
     case.at_ready()
+    case.late(0)
     case.read(REGISTER_ERROR_COUNT)
     case.read(REGISTER_TARGET_ENABLE)
     case.wait_replies()
@@ -613,6 +894,8 @@ def run_clip(case):
         case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    case.note("every descriptor after the first was sent within the spacing")
+    case.late(6)
     case.end()
 
 
@@ -653,6 +936,7 @@ def run_angles(case):
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    case.late(7)
     case.end()
 
     edges = set().union(*(target.coverage for target in case.model.targets))
@@ -714,6 +998,7 @@ def run_two_targets(case):
     case.note("single samples written beside the samples that the first lines read")
     partner_writes(case, 1)
     partner_writes(case, 3)
+    spacing_edges(case)
 
     case.timed_descriptor()
     case.read(REGISTER_STATUS, idle=150)
@@ -727,7 +1012,36 @@ def run_two_targets(case):
     case.descriptor()
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    case.late(4)
     case.end()
+
+
+def spacing_idle(case, verdict):
+    """Idle link cycles ahead of a descriptor that put it first at the head as close to the 512th
+    edge after the last take as the timeline can tell, before it (held) or after it (free)."""
+    fits = []
+    for idle in range(240, 320):
+        trial = copy.deepcopy(case.model)
+        trial.word(header(KIND_DESCRIPTOR, 0), True, idle)
+        if trial.timeline.verdict == verdict:
+            fits.append(idle)
+    return max(fits) if verdict == "held" else min(fits)
+
+
+def spacing_edges(case):
+    case.note("stays 0 with descriptors spaced apart: the second first at the head just after the 512th edge")
+    case.timed_descriptor()
+    idle = spacing_idle(case, "free")
+    case.note("%d link cycles after the one before" % (idle + 1))
+    case.descriptor(idle=idle)
+    case.late(0)
+    case.note("the second of two descriptors first at the head just before the 512th edge, then a read right behind it")
+    case.timed_descriptor()
+    idle = spacing_idle(case, "held")
+    case.note("%d link cycles after the one before" % (idle + 1))
+    case.descriptor(idle=idle)
+    case.late(1)
+    case.wait_echoes()
 
 
 def reload(case, rng, targets=range(4)):
@@ -753,13 +1067,31 @@ def run_short_reset(case):
         case.reset_in_pulse(cycle)
         case.read(REGISTER_PULSE_COUNT)
         case.read(REGISTER_TARGET_ENABLE)
+        case.late(0)
         case.note("targets 0 and 1 reloaded, two pulses")
         reload(case, rng, (0, 1))
         case.timed_descriptor()
         case.descriptor()
         case.wait_echoes()
         case.wait_replies()
+    case.late(1)
+    step_at_reset(case)
     case.end()
+
+
+def step_at_reset(case):
+    # The descriptor behind the motion write is first held near cycle 3 or 4, so that one of these
+    # resets falls in the cycle in which its count is stepped.
+    for cycle in (3, 4, 5, 6, 7):
+        case.note("pulse, one held by its spacing, then a motion write and a descriptor, and a core reset "
+                  "between two clock edges in cycle %d of the second pulse" % cycle)
+        case.descriptor(idle=IDLE_BEFORE_TIMED)
+        case.descriptor()
+        case.motion(2, RANGE, [fixed(100.0)])
+        case.descriptor()
+        case.reset_in_pulse(cycle)
+        case.late(0)
+        case.wait_replies()
 
 
 def idle_reset(case):
@@ -779,11 +1111,13 @@ def idle_reset(case):
     case.motion(2, 0, motion_words(1, 47000, -15, 90.75, 1.5, 0x2800, -90))
     case.read(REGISTER_TARGET_ENABLE)
     case.read(REGISTER_STATUS)
+    case.late(0)
     case.full_grid(2, scatterer_grid(rng))
     case.timed_descriptor()
     case.descriptor(idle=50)
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
+    case.late(1)
 
 
 # RANDOM MIX
@@ -912,9 +1246,11 @@ def run_random(case):
             values = random_motion(rng, int(target in defined and rng.random() < 0.8))[first:first + count]
             case.motion(target, first, values)
         elif roll < 0.68:
-            address = rng.randrange(5)
+            address = rng.randrange(6)
             if address == REGISTER_STATUS and model.status_known() is None:
                 address = REGISTER_PULSE_COUNT
+            if address == REGISTER_LATE_COUNT and model.late_known_value() is None:
+                address = REGISTER_ERROR_COUNT
             if address == REGISTER_TARGET_ENABLE and None in model.enable_bits:
                 address = REGISTER_ID
             case.read(address)
@@ -934,6 +1270,8 @@ def run_random(case):
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
     case.read(REGISTER_ERROR_COUNT)
+    if case.model.late_known_value() is not None:
+        case.read(REGISTER_LATE_COUNT)
     case.end()
 
 

@@ -241,6 +241,144 @@ def test_packets():
     check_packets(isar.EchoModel)
 
 
+# LATE COUNT
+
+def read_late(model, word=isar.REGISTER_LATE_COUNT, idle=0):
+    model.word(header(KIND_READ, 0x40, 0, 1), False, idle)
+    model.word(word, True)
+    return model.replies[-1][1]
+
+
+def check_late_count(model_class):
+    model = model_class(32)
+    model.idle(600)
+    model.word(header(KIND_DESCRIPTOR, 1), True)
+    model.word(header(KIND_DESCRIPTOR, 2), True)
+    assert read_late(model) == 1
+
+    # 275 link cycles after a take the next descriptor is first at the head after the
+    # 512th edge, 270 before it, and 272 is too close to tell
+    for gap, count in ((275, 1), (270, 2)):
+        model.wait_echoes(len(model.echoes))
+        model.word(header(KIND_DESCRIPTOR, 3), True, 420)
+        model.word(header(KIND_DESCRIPTOR, 4), True, gap - 1)
+        assert read_late(model) == count
+    model.wait_echoes(len(model.echoes))
+    model.word(header(KIND_DESCRIPTOR, 5), True, 420)
+    model.word(header(KIND_DESCRIPTOR, 6), True, 271)
+    try:
+        read_late(model)
+    except isar.GeneratorError:
+        pass
+    else:
+        raise AssertionError("read of an open LATE_COUNT accepted")
+
+    # a core reset clears the count and makes it known again
+    model.wait_echoes(len(model.echoes))
+    model.wait_replies(len(model.replies))
+    model.idle(100)
+    model.core_reset(20)
+    assert read_late(model) == 0
+    model.wait_replies(len(model.replies))
+
+    # a descriptor held at the head until the windows are zeroed, then one cut by a link
+    # reset while it waits for the spacing, which gives no pulse but still counts
+    echoes = len(model.echoes)
+    model.word(header(KIND_DESCRIPTOR, 7), True)
+    model.word(header(KIND_DESCRIPTOR, 8), True, 600)
+    model.word(header(KIND_DESCRIPTOR, 9), True)
+    model.idle(40)
+    model.link_reset(4)
+    assert model.pulse_count == 2 and len(model.echoes) == echoes + 2
+    assert read_late(model) == 2
+    assert read_late(model, 0x0000_0100 | isar.REGISTER_LATE_COUNT) == 2
+
+    # the count holds at 0xFFFF, through a link reset too, until core reset
+    model.late_count = 0xFFFE
+    for tag in (10, 12):
+        model.wait_echoes(len(model.echoes))
+        model.word(header(KIND_DESCRIPTOR, tag), True, 420)
+        model.word(header(KIND_DESCRIPTOR, tag + 1), True)
+        assert model.timeline.verdict == "held"
+        assert read_late(model) == 0xFFFF
+    model.wait_echoes(len(model.echoes))
+    model.wait_replies(len(model.replies))
+    model.idle(40)
+    model.link_reset(4)
+    assert read_late(model) == 0xFFFF
+    model.wait_replies(len(model.replies))
+    model.idle(100)
+    model.core_reset(20)
+    assert read_late(model) == 0
+
+
+def check_late_hold(model_class):
+    # At 0xFFFF a descriptor that the timing may or may not count leaves the count known.
+    for count, known in ((0xFFFE, None), (0xFFFF, 0xFFFF)):
+        model = model_class(32)
+        model.idle(600)
+        model.word(header(KIND_DESCRIPTOR, 1), True)
+        model.late_count = count
+        model.word(header(KIND_DESCRIPTOR, 2), True, 271)
+        assert model.timeline.verdict is None
+        assert model.late_known_value() == known
+
+    # So does a held descriptor that a link reset cuts as it reaches the head.
+    for count, known in ((0xFFFD, None), (0xFFFE, None), (0xFFFF, 0xFFFF)):
+        model = model_class(32)
+        model.idle(600)
+        model.word(header(KIND_DESCRIPTOR, 1), True)
+        model.late_count = count
+        model.word(header(KIND_DESCRIPTOR, 2), True, 40)
+        assert model.timeline.verdict == "held"
+        model.link_reset(4)
+        assert model.late_known_value() == known
+
+
+def check_late_replies(model_class):
+    model = model_class(32)
+    model.word(header(KIND_READ, 0x51, 0, 1), False)
+    model.word(isar.REGISTER_LATE_COUNT, False)
+    model.word(header(KIND_READ, 0x52, 0, 1), True)
+    read_late(model, 0x06)
+    read_late(model, 0xFFFF_FF05)
+    assert model.replies == [(0, 0xE510_0003), (1, 0x4510_0001),
+                             (0, 0xE400_0004), (1, 0x4400_0001),
+                             (0, 0x8400_0000), (1, 0)]
+
+
+def test_late_count():
+    check_late_count(isar.EchoModel)
+    check_late_hold(isar.EchoModel)
+    check_late_replies(isar.EchoModel)
+
+
+def test_script_blocks():
+    entries = [isar.script_entry(isar.OP_REPEAT, 2, 3), 1, 2, isar.script_entry(isar.OP_END)]
+    assert list(isar.expand(entries)) == [1, 2, 1, 2, 1, 2, entries[-1]]
+    for bad in ([isar.script_entry(isar.OP_REPEAT, 3, 2), 1, 2],
+                [isar.script_entry(isar.OP_REPEAT, 1, 2), isar.script_entry(isar.OP_AT_READY), 1]):
+        try:
+            list(isar.expand(bad))
+        except ValueError:
+            continue
+        raise AssertionError("cut or misplaced block accepted")
+
+    model = isar.EchoModel(32)
+    model.idle(600)
+    model.word(header(KIND_DESCRIPTOR, 1), True)
+    model.declare_zero_echoes(0, 1)
+    assert model.listed_echoes() == []
+    model.word(header(KIND_DESCRIPTOR, 3), True)
+    model.echoes[1][100] = isar.pack_sample((0, 1))
+    model.declare_zero_echoes(1, 1)
+    try:
+        model.listed_echoes()
+    except isar.GeneratorError:
+        return
+    raise AssertionError("echo declared zero but not zero accepted")
+
+
 # GENERATED CASES
 
 def check_case(folder):
@@ -249,11 +387,12 @@ def check_case(folder):
     reply_words = isar.read_hex(os.path.join(folder, "reply.hex"))
     counts = isar.read_hex(os.path.join(folder, "counts.hex"))
 
-    assert counts == [len(script), len(echo_words) // isar.WINDOW_SAMPLES, len(reply_words)]
+    assert counts[0] == len(script) and counts[2] == len(reply_words)
     assert isar.split_entry(script[-1])[0] == isar.OP_END
     model = isar.EchoModel(stall="stall" in os.path.basename(folder))
     echoes, replies = model.run(script)
-    assert [w for echo in echoes for w in echo] == echo_words
+    assert counts[1] == len(echoes)
+    assert [w for _, echo in model.listed_echoes() for w in echo] == echo_words
     assert [(last << 32) | data for last, data in replies] == reply_words
 
 
