@@ -26,11 +26,13 @@
     "rtl/isar_reset_sync.sv",
     "rtl/isar_rotator.sv",
     "rtl/isar_sequencer.sv",
+    "rtl/isar_side_reset.sv",
     "rtl/isar_sram_1p256x64.sv",
     "rtl/isar_sram_2p256x32.sv",
     "rtl/isar_sram_2p512x32.sv",
     "rtl/isar_stepper.sv",
     "rtl/isar_sync2.sv",
+    "rtl/isar_sync3.sv",
     "rtl/isar_target.sv",
     "rtl/isar_target_control.sv",
     "rtl/isar_tile_bank.sv",

@@ -30,9 +30,6 @@ module isar_echo (
   logic link_rst_sync_n;   // link framing and reply serializer
   logic link_side_rst_n;   // link sides of both FIFOs
   logic core_side_rst_n;   // core sides of both FIFOs and the packet state
-  logic both_rst_n;
-
-  assign both_rst_n = core_rst_n & link_rst_n;
 
   isar_reset_sync u_core_reset_sync (
     .clk      (core_clk),
@@ -48,18 +45,22 @@ module isar_echo (
     .rst_out_n(link_rst_sync_n)
   );
 
-  isar_reset_sync u_link_side_reset_sync (
-    .clk      (link_clk),
-    .rst_in_n (both_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_side_rst_n)
+  // Each FIFO side takes both pins: its own domain's at once, the other
+  // domain's at an edge of its own clock.
+  isar_side_reset u_link_side_reset_sync (
+    .clk        (link_clk),
+    .own_rst_n  (link_rst_n),
+    .other_rst_n(core_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (link_side_rst_n)
   );
 
-  isar_reset_sync u_core_side_reset_sync (
-    .clk      (core_clk),
-    .rst_in_n (both_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_side_rst_n)
+  isar_side_reset u_core_side_reset_sync (
+    .clk        (core_clk),
+    .own_rst_n  (core_rst_n),
+    .other_rst_n(link_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_side_rst_n)
   );
 
   // LINK CROSSINGS

@@ -120,7 +120,9 @@ module isar_link_fifo (
     end
   end
 
-  isar_sync2 #(
+  // Three flops, so that a write pointer cleared by a link reset reaches the
+  // core side no earlier than that reset does (isar_sync3)
+  isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_write_pointer_sync (
     .clk     (core_clk),

@@ -73,7 +73,9 @@ module isar_reply_fifo (
   assign write_level = write_bin - read_bin_core;
 
   // LINK SIDE
-  isar_sync2 #(
+  // Three flops, so that a write pointer cleared by a core reset reaches the
+  // link side no earlier than that reset does (isar_sync3)
+  isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_write_pointer_sync (
     .clk     (link_clk),

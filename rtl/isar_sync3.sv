@@ -1,0 +1,33 @@
+// Three-flop synchronizer for a Gray-coded pointer whose reset value must not
+// reach the receiver before the reset of the receiving side does. The other
+// side's reset pin crosses in two flops (isar_side_reset), so a pointer that a
+// reset clears in the sending domain is seen here no earlier than the edge at
+// which the reset of this side takes effect.
+module isar_sync3 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;   // may go metastable, feeds only stage2
+  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+      stage3 <= stage2;
+    end
+  end
+
+  assign sync_out = stage3;
+
+endmodule
