@@ -20,6 +20,11 @@ ABSTRACT_CORNERS := slow typ fast
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/isar_target.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/isar_target_$(corner).lib)
 
+# Both tops place the partition with its spare cells (release 1.2).
+SPARE_PARTITION_DIR := build/isar_target_spares
+SPARE_PARTITION_VIEWS := $(SPARE_PARTITION_DIR)/abstract/isar_target.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(SPARE_PARTITION_DIR)/abstract/isar_target_$(corner).lib)
+
 layout_results = build/$(1)/results/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
 layout_reports = build/$(1)/reports/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
 layout_logs = build/$(1)/logs/ihp-sg13g2/$(1)/$(if $(2),$(2),base)
@@ -57,7 +62,7 @@ LAYOUT_LEFS_isar_echo = $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_tech.lef \
   $(abspath $(LAYOUT_PLATFORM))/lef/sg13g2_stdcell.lef \
   $(abspath $(LAYOUT_PLATFORM))/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(abspath $(LAYOUT_PLATFORM))/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-  $(abspath $(ABSTRACT_DIR))/isar_target.lef
+  $(abspath $(SPARE_PARTITION_DIR))/abstract/isar_target.lef
 
 # Scripts of the stages after placement are left out of the floorplan's inputs.
 LAYOUT_LATE_isar_target = flow/isar_target/abstract.tcl flow/isar_target/eco.tcl
@@ -111,7 +116,7 @@ build/$(1)/%.png: build/$(1)/%.def scripts/render_layout.tcl
 	$(call layout_picture,$$<,$$@,$(LAYOUT_LEFS_$(1)))
 
 # CLOCK TREE, ROUTING AND FINISH
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/routed.odb
@@ -136,18 +141,6 @@ build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.gds &: build/$(1)/rou
 	$(call layout_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call layout_final,$(1),base)
 
-# The ECO reads the sign-off's parasitics of the routed layout, so it runs
-# on request, after a sign-off run of the timing checks.
-eco-$(1): build/$(1)/final.odb flow/$(1)/eco.tcl flow/common/eco.tcl
-	$(call layout_flow,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$(abspath $(call layout_results,$(1)))/6_final.odb \
-	  ECO_SDC=$(abspath $(call layout_results,$(1)))/6_final.sdc \
-	  ECO_PARASITICS=$(abspath build/signoff/$(1)_timing/parasitics) \
-	  ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)"
-	$(call layout_flow,$(1)) FLOW_VARIANT=eco do-6_report do-gds
-	$(call layout_final,$(1),eco)
-	$(call layout_picture,build/$(1)/final.def,build/$(1)/final.png,$(LAYOUT_LEFS_$(1)))
-
 build/$(1)/floorplan_check.txt: build/$(1)/placed.def flow/$(1)/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $$< --config flow/$(1)/config.mk \
 	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) $(FLOORPLAN_CHECK_ARGS_$(1)) > $$@.tmp || (cat $$@.tmp; exit 1)
@@ -155,7 +148,7 @@ build/$(1)/floorplan_check.txt: build/$(1)/placed.def flow/$(1)/config.mk script
 endef
 
 $(eval $(call LAYOUT_LEVEL,isar_target,,,,))
-$(eval $(call LAYOUT_LEVEL,isar_echo,$(ABSTRACT_VIEWS),flow/isar_echo/antennas.tcl,build/isar_target/final.gds,flow/isar_echo/link_tree.tcl))
+$(eval $(call LAYOUT_LEVEL,isar_echo,$(SPARE_PARTITION_VIEWS),flow/isar_echo/antennas.tcl,$(SPARE_PARTITION_DIR)/final.gds,flow/isar_echo/link_tree.tcl))
 
 # PARTITION ABSTRACT
 # Written from the routed database with its extracted wires, each corner in
@@ -174,7 +167,7 @@ $(ABSTRACT_VIEWS) &: build/isar_target/final.odb flow/isar_target/abstract.tcl
 .PHONY: abstract-isar_target abstract-isar_echo layout layout-final
 abstract-isar_target: $(ABSTRACT_VIEWS)
 layout: layout-isar_target layout-isar_echo
-layout-final: final-isar_target final-isar_echo
+layout-final: final-isar_target abstract-isar_target_spares final-isar_echo
 
 # HAND-OFF VIEWS
 # The netlist with supply pins and each mode's constraints, written from the
@@ -204,39 +197,32 @@ $(2)/views/$(1)_%.sdc: $(2)/final.odb constraints/$(1)_%.sdc flow/common/view_sd
 endef
 
 
-# RELEASE 1.1 FUNCTIONAL ECO
-# The patch's cones are laid into the routed 1.0 top after its hold ECO, in
-# a flow variant of their own, and its views are written under build/isar_echo_eco.
-ECO_START_DB = $(abspath build/isar_echo/final.odb)
-
-.PHONY: eco-functional
-eco-functional: $(ECO_DIR)/functional.odb
-
-$(ECO_DIR)/functional.odb: $(ECO_DIR)/edits.tcl flow/common/functional_eco.tcl
-	mkdir -p $(ECO_DIR)/reports
-	$(call layout_flow,isar_echo) FLOW_VARIANT=functional run RUN_SCRIPT=$(CURDIR)/flow/common/functional_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_functional_eco ECO_DB=$(ECO_START_DB) \
-	  ECO_SDC=$(abspath build/isar_echo/final.sdc) \
-	  ECO_EDITS=$(abspath $(ECO_DIR)/edits.tcl) ECO_REPORT_DIR=$(abspath $(ECO_DIR)/reports) \
-	  ECO_MAX_FANOUT=8 ECO_BUFFER=sg13g2_buf_2 ECO_PREFIX=eco_ ECO_SETUP_MARGIN=0.1 \
-	  ECO_CONSTRAINTS=$(abspath constraints/isar_echo_func.sdc)
-	$(call layout_flow,isar_echo) FLOW_VARIANT=functional do-6_report do-gds
+# HOLD ECO
+# The hold repair of a routed top reads the parasitics of a sign-off timing
+# run of that layout. $(1) level, $(2) folder of the result, $(3) parasitics.
+define HOLD_ECO
+$(2)/final.odb $(2)/final.def $(2)/final.gds &: build/$(1)/final.odb $(3)/.done flow/isar_echo/eco.tcl flow/common/eco.tcl
+	mkdir -p $(2)
+	$$(call layout_flow,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$$(abspath $$(call layout_results,$(1)))/6_final.odb \
+	  ECO_SDC=$$(abspath $$(call layout_results,$(1)))/6_final.sdc \
+	  ECO_PARASITICS=$$(abspath $(3)) ECO_REPAIR_ARGS="$$(LAYOUT_ECO_REPAIR_ARGS)"
+	$$(call layout_flow,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	for view in odb def v spef sdc gds; do \
-	  cp $(call layout_results,isar_echo,functional)/6_final.$$view $(ECO_DIR)/final.$$view; \
+	  cp $$(call layout_results,$(1),eco)/6_final.$$$$view $(2)/final.$$$$view; \
 	done
-	cp $(call layout_logs,isar_echo,functional)/6_0_functional_eco.log $(ECO_DIR)/functional_eco.log
-	cp $(ECO_DIR)/final.odb $@
-	$(call layout_picture,$(ECO_DIR)/final.def,$(ECO_DIR)/final.png,$(LAYOUT_LEFS_isar_echo))
+	cp $$(call layout_logs,$(1),eco)/6_0_eco.log $(2)/eco.log
+	cp $$(call layout_logs,$(1),eco)/6_report.log $(2)/final_report.log
+endef
 
+TOP_PARASITICS := build/signoff/isar_echo_timing/parasitics
+$(eval $(call HOLD_ECO,isar_echo,build/isar_echo_eco,$(TOP_PARASITICS)))
 
 # RELEASE 1.2 SPARE CELLS
 # The plan script places each level's clusters on its released routed
 # database, and a flow variant of its own lays the spares in. The top's
 # variant reads the partition's 1.2 views and GDS, so it places the 1.2
 # partition four times.
-SPARE_PARTITION_DIR := build/isar_target_spares
-SPARE_PARTITION_VIEWS := $(SPARE_PARTITION_DIR)/abstract/isar_target.lef \
-  $(foreach corner,$(ABSTRACT_CORNERS),$(SPARE_PARTITION_DIR)/abstract/isar_target_$(corner).lib)
 SPARE_FLOW_isar_target :=
 SPARE_FLOW_isar_echo := ABSTRACT_DIR=$(abspath $(SPARE_PARTITION_DIR)/abstract) \
   ADDITIONAL_GDS="$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(abspath $(LAYOUT_PLATFORM))/gds/$(sram).gds) $(abspath $(SPARE_PARTITION_DIR)/final.gds)"
@@ -291,32 +277,11 @@ $(SPARE_PARTITION_VIEWS) &: $(SPARE_PARTITION_DIR)/final.odb flow/isar_target/ab
 abstract-isar_target_spares: $(SPARE_PARTITION_VIEWS)
 spares: spares-isar_target abstract-isar_target_spares spares-isar_echo
 
-# RELEASE 1.3 METAL-ONLY CHANGE
-# The edits take spares of the routed 1.2 top; the stage adds no cell and
-# routes only the changed nets, in a flow variant of its own.
-.PHONY: metal
-metal: $(METAL_DIR)/final.def $(ECO13_SYNTH)
-
-$(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.gds &: build/isar_echo_spares/final.odb \
-  flow/common/metal_eco.tcl flow/isar_echo/late_count_hold.tcl $(SPARE_INPUTS_isar_echo)
-	mkdir -p $(METAL_DIR)/reports
-	$(call layout_flow,isar_echo) FLOW_VARIANT=metal $(SPARE_FLOW_isar_echo) run RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_metal_eco METAL_DB=$(abspath build/isar_echo_spares/final.odb) \
-	  METAL_SDC=$(abspath build/isar_echo_spares/final.sdc) METAL_EDITS=$(CURDIR)/flow/isar_echo/late_count_hold.tcl \
-	  METAL_REPORT_DIR=$(abspath $(METAL_DIR)/reports)
-	$(call layout_flow,isar_echo) FLOW_VARIANT=metal $(SPARE_FLOW_isar_echo) do-6_report do-gds
-	for view in odb def v spef sdc gds; do \
-	  cp $(call layout_results,isar_echo,metal)/6_final.$$view $(METAL_DIR)/final.$$view; \
-	done
-	cp $(call layout_logs,isar_echo,metal)/6_0_metal_eco.log $(METAL_DIR)/metal_eco.log
-	cp $(call layout_logs,isar_echo,metal)/6_report.log $(METAL_DIR)/final_report.log
-	$(call layout_picture,$(METAL_DIR)/final.def,$(METAL_DIR)/final.png,$(SPARE_LEFS_isar_echo),spare_*)
-
 # TOP VIEWS
-# The top's own LEF and Liberty for chip integration, from the release 1.3
-# database, each corner in a session of its own, with the partition's 1.2
+# The top's own LEF and Liberty for chip integration, from the database
+# with spares, each corner in a session of its own, with the partition's 1.2
 # views.
-TOP_VIEW_SOURCE := $(METAL_DIR)
+TOP_VIEW_SOURCE := build/isar_echo_spares
 TOP_VIEW_DIR := $(TOP_VIEW_SOURCE)/abstract
 TOP_VIEWS := $(TOP_VIEW_DIR)/isar_echo.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEW_DIR)/isar_echo_$(corner).lib)
@@ -334,12 +299,12 @@ $(TOP_VIEWS) &: $(TOP_VIEW_SOURCE)/final.odb flow/isar_echo/abstract.tcl $(SPARE
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-# The hand-off views of both levels come from their release 1.2 databases.
+# The hand-off views of both levels come from their databases with spares.
 $(eval $(call LEVEL_VIEWS,isar_target,$(SPARE_PARTITION_DIR),))
 $(eval $(call LEVEL_VIEWS,isar_echo,$(TOP_VIEW_SOURCE),$(SPARE_FLOW_isar_echo)))
 
 # RELEASE 1.4 COMPACT TOP
-# The 1.3 netlist in the compact outline, with the 1.2 partition, through
+# The top netlist in the compact outline, with the 1.2 partition, through
 # the stages of a level, the hold ECO on the sign-off's parasitics and the
 # spare stage, each into a folder of its own.
 COMPACT := isar_echo_compact
@@ -347,7 +312,7 @@ COMPACT_ECO_DIR := build/isar_echo_compact_eco
 COMPACT_SPARE_DIR := build/isar_echo_compact_spares
 COMPACT_PARASITICS := build/signoff/isar_echo_compact_timing/parasitics
 
-LAYOUT_NETLIST_isar_echo_compact ?= $(ECO13_SYNTH)
+LAYOUT_NETLIST_isar_echo_compact ?= $(SYNTH_DIR)/isar_echo/synth.v
 LAYOUT_SDC_isar_echo_compact ?= constraints/isar_echo_func.sdc
 LAYOUT_SKEW_isar_echo_compact ?= 0.1
 LAYOUT_LEFS_isar_echo_compact = $(SPARE_LEFS_isar_echo)
@@ -356,19 +321,7 @@ LAYOUT_HOOKS_isar_echo_compact = $(filter-out $(LAYOUT_LATE_COMMON) $(LAYOUT_LAT
 
 $(eval $(call LAYOUT_LEVEL,isar_echo_compact,flow/isar_echo/config.mk $(SPARE_INPUTS_isar_echo),flow/isar_echo/antennas.tcl,$(SPARE_PARTITION_DIR)/final.gds,flow/isar_echo/link_tree.tcl))
 
-$(COMPACT_ECO_DIR)/final.odb $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.gds &: build/$(COMPACT)/final.odb \
-  $(COMPACT_PARASITICS)/.done flow/isar_echo/eco.tcl flow/common/eco.tcl
-	mkdir -p $(COMPACT_ECO_DIR)
-	$(call layout_flow,$(COMPACT)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/isar_echo/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$(abspath $(call layout_results,$(COMPACT)))/6_final.odb \
-	  ECO_SDC=$(abspath $(call layout_results,$(COMPACT)))/6_final.sdc \
-	  ECO_PARASITICS=$(abspath $(COMPACT_PARASITICS)) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)"
-	$(call layout_flow,$(COMPACT)) FLOW_VARIANT=eco do-6_report do-gds
-	for view in odb def v spef sdc gds; do \
-	  cp $(call layout_results,$(COMPACT),eco)/6_final.$$view $(COMPACT_ECO_DIR)/final.$$view; \
-	done
-	cp $(call layout_logs,$(COMPACT),eco)/6_0_eco.log $(COMPACT_ECO_DIR)/eco.log
-	cp $(call layout_logs,$(COMPACT),eco)/6_report.log $(COMPACT_ECO_DIR)/final_report.log
+$(eval $(call HOLD_ECO,$(COMPACT),$(COMPACT_ECO_DIR),$(COMPACT_PARASITICS)))
 
 SPARE_FLOW_isar_echo_compact :=
 SPARE_INPUTS_isar_echo_compact := $(SPARE_INPUTS_isar_echo)

@@ -68,33 +68,3 @@ tools-check:
 	for tool in $(SYNTH_TOOL) $(EQUIVALENCE_TOOL) laypnr poppy; do \
 	    command -v $$tool >/dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
-
-# RELEASE 1.1 SYNTHESIS
-# The patched RTL (ECO_SOURCE, from the Makefile) is synthesized with the
-# settings of the 1.0 top.
-ECO_SYNTH := $(SYNTH_DIR)/isar_echo_eco/synth.v
-eco_design_files = $(patsubst rtl/$(ECO_MODULE).sv,$(ECO_SOURCE)/rtl/$(ECO_MODULE).sv,$(call design_files,isar_echo))
-
-.PHONY: synth-isar_echo_eco
-synth-isar_echo_eco: $(ECO_SYNTH)
-
-$(ECO_SYNTH): $(ECO_SOURCE)/.done constraints/isar_echo_func.sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
-	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_TOOL) tools/synth.tcl isar_echo $(@D) constraints/isar_echo_func.sdc isar_target $(SYNTH_THREADS) $(eco_design_files) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log
-	cat $(@D)/counts.txt
-
-# RELEASE 1.3 SYNTHESIS
-# The intake with the release 1.1 and 1.3 patches, with the settings of the
-# 1.0 top. The metal-only change is judged against this netlist.
-ECO13_SYNTH := $(SYNTH_DIR)/isar_echo_metal/synth.v
-eco13_design_files = $(patsubst rtl/$(ECO_MODULE).sv,$(ECO13_SOURCE)/rtl/$(ECO_MODULE).sv,$(call design_files,isar_echo))
-
-.PHONY: synth-isar_echo_metal
-synth-isar_echo_metal: $(ECO13_SYNTH)
-
-$(ECO13_SYNTH): $(ECO13_SOURCE)/.done constraints/isar_echo_func.sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
-	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_TOOL) tools/synth.tcl isar_echo $(@D) constraints/isar_echo_func.sdc isar_target $(SYNTH_THREADS) $(eco13_design_files) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log
-	cat $(@D)/counts.txt
