@@ -1,6 +1,6 @@
-# Release 1.4: the compact derivative of the top, with the function of
-# release 1.3 and the partition of release 1.2, judged with the checks of
-# the top against its own locked limits and the synthesized 1.3 RTL.
+# The compact derivative of the top (release 1.4), with the partition of
+# release 1.2, judged with the checks of the top against its own locked
+# limits and the synthesized RTL of the top.
 include = ["signoff/isar_echo_compact.limits.toml", "signoff/isar_echo.checks.toml"]
 design = "designs/isar_echo_compact.json"
 
@@ -10,7 +10,7 @@ design = "designs/isar_echo_compact.json"
 layout = "isar_echo_compact_spares"
 
 [files]
-synth = "build/synth/isar_echo_metal/synth.v"
+synth = "build/synth/isar_echo/synth.v"
 def = "build/$layout/final.def"
 gds = "build/$layout/final.gds"
 

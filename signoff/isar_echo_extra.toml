@@ -10,15 +10,15 @@ design = "designs/isar_echo.json"
 
 [files]
 synth = "build/synth/isar_echo/synth.v"
-def = "build/isar_echo/final.def"
-gds = "build/isar_echo/final.gds"
+def = "build/isar_echo_spares/final.def"
+gds = "build/isar_echo_spares/final.gds"
 
-# The partition as placed four times: its 1.0 views
+# The partition as placed four times: its 1.2 views
 [[macro]]
 name = "isar_target"
-lef = "build/isar_target/abstract/isar_target.lef"
-gds = "build/isar_target/final.gds"
-lib = { slow = "build/isar_target/abstract/isar_target_slow.lib", typical = "build/isar_target/abstract/isar_target_typ.lib", fast = "build/isar_target/abstract/isar_target_fast.lib" }
+lef = "build/isar_target_spares/abstract/isar_target.lef"
+gds = "build/isar_target_spares/final.gds"
+lib = { slow = "build/isar_target_spares/abstract/isar_target_slow.lib", typical = "build/isar_target_spares/abstract/isar_target_typ.lib", fast = "build/isar_target_spares/abstract/isar_target_fast.lib" }
 
 [decks]
 extra_rules = true

@@ -11,12 +11,12 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/isar_echo/synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/isar_echo_func.sdc
 
 # PARTITION, MEMORIES AND CORNERS
-ABSTRACT_DIR ?= $(PROJECT_DIR)/build/isar_target/abstract
+ABSTRACT_DIR ?= $(PROJECT_DIR)/build/isar_target_spares/abstract
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
   $(ABSTRACT_DIR)/isar_target.lef
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds) \
-  $(PROJECT_DIR)/build/isar_target/final.gds
+  $(PROJECT_DIR)/build/isar_target_spares/final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(ABSTRACT_DIR)/isar_target_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \

@@ -10,7 +10,7 @@ ABSTRACT_DIR = $(COMPACT_PROJECT_DIR)/build/isar_target_spares/abstract
 include $(COMPACT_DIR)/../isar_echo/config.mk
 
 export DESIGN_NICKNAME = isar_echo_compact
-export SYNTH_NETLIST_FILES ?= $(COMPACT_PROJECT_DIR)/build/synth/isar_echo_metal/synth.v
+export SYNTH_NETLIST_FILES ?= $(COMPACT_PROJECT_DIR)/build/synth/isar_echo/synth.v
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds) \
   $(COMPACT_PROJECT_DIR)/build/isar_target_spares/final.gds
 
