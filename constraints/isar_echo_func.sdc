@@ -56,8 +56,9 @@ set_output_delay {*}$link -max 2.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$link -min 0.0 [get_ports {scan_out[31]}]
 
 # RESET PINS
-# Both reset pins are asynchronous and reach only the clear pins of the
-# reset synchronizers. Their bound keeps the assertion inside one core period.
+# Both reset pins are asynchronous. Each reaches the clear pins of its own
+# domain's synchronizers and the first stage of the other domain's side
+# reset synchronizer. Their bound keeps the assertion inside one core period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 # The synchronizers retime the release, so there is no hold relation to the pins.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]

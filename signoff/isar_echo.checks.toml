@@ -36,7 +36,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray", "u_reply_fifo.write_gray", "u_reply_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each into a two-flop synchronizer of the other domain"
+reason = "FIFO pointers in Gray code, each into a synchronizer of the other domain (three flops for the write pointers, two for the read pointers)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,7 +57,7 @@ reason = "reply FIFO entries, read by the link side only below the synchronized 
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through a two-flop synchronizer in each domain"
+reason = "asynchronous reset pins: each asserts its own domain at once and reaches the other domain only through a two-flop synchronizer, and every release passes a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
