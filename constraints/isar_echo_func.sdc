@@ -77,7 +77,7 @@ set_false_path -hold -from [get_cells u_link_fifo.read_gray*] -to [get_cells u_l
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_link_fifo.core_side_running*] -to [get_cells u_link_fifo.u_core_side_up_sync.stage1*]
 # The synchronizer decides the capture edge, so there is no hold relation.
 set_false_path -hold -from [get_cells u_link_fifo.core_side_running*] -to [get_cells u_link_fifo.u_core_side_up_sync.stage1*]
-# A word is read only after its write pointer has passed two core flops, so
+# A word is read only after its write pointer has passed three core flops, so
 # a bound of one core period on the word keeps it settled before that read.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_link_fifo.entries*] -to [get_clocks core_clk]
 # The word stands still from its write until the pointer handshake frees its entry, so there is no hold relation.
@@ -92,7 +92,7 @@ set_false_path -hold -from [get_cells u_reply_fifo.write_gray*] -to [get_cells u
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_reply_fifo.read_gray*] -to [get_cells u_reply_fifo.u_read_pointer_sync.stage1*]
 # The synchronizer decides the capture edge, so there is no hold relation.
 set_false_path -hold -from [get_cells u_reply_fifo.read_gray*] -to [get_cells u_reply_fifo.u_read_pointer_sync.stage1*]
-# An entry is read only after its write pointer has passed two link flops,
+# An entry is read only after its write pointer has passed three link flops,
 # so a bound of one core period keeps it settled well before that read.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_reply_fifo.entries*] -to [get_clocks link_clk]
 # The entry stands still from its write until the pointer handshake frees it, so there is no hold relation.

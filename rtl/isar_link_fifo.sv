@@ -89,10 +89,12 @@ module isar_link_fifo (
   end
 
   // Pointers carry one extra bit to tell full from empty, and cross in Gray
-  // code through two-flop synchronizers after "Sequential Logic Timing, CDC
-  // and Reset", sections "Metastability and Synchronizers" and "CDC: First
-  // Determine if Transferring Level, Event, or Data".
-  isar_sync2 #(
+  // code after "Sequential Logic Timing, CDC and Reset", sections
+  // "Metastability and Synchronizers" and "CDC: First Determine if
+  // Transferring Level, Event, or Data". They take three flops, so that a
+  // pointer cleared by one side's own reset reaches the other side no earlier
+  // than that reset does (isar_sync3).
+  isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_read_pointer_sync (
     .clk     (link_clk),
@@ -120,8 +122,6 @@ module isar_link_fifo (
     end
   end
 
-  // Three flops, so that a write pointer cleared by a link reset reaches the
-  // core side no earlier than that reset does (isar_sync3)
   isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_write_pointer_sync (

@@ -53,7 +53,9 @@ module isar_reply_fifo (
     end
   end
 
-  isar_sync2 #(
+  // Both pointers cross in three flops, so that a pointer cleared by one
+  // side's own reset reaches the other side no earlier than that reset does.
+  isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_read_pointer_sync (
     .clk     (core_clk),
@@ -73,8 +75,6 @@ module isar_reply_fifo (
   assign write_level = write_bin - read_bin_core;
 
   // LINK SIDE
-  // Three flops, so that a write pointer cleared by a core reset reaches the
-  // link side no earlier than that reset does (isar_sync3)
   isar_sync3 #(
     .WIDTH(ADDR_BITS + 1)
   ) u_write_pointer_sync (

@@ -1,8 +1,4 @@
-// Three-flop synchronizer for a Gray-coded pointer whose reset value must not
-// reach the receiver before the reset of the receiving side does. The other
-// side's reset pin crosses in two flops (isar_side_reset), so a pointer that a
-// reset clears in the sending domain is seen here no earlier than the edge at
-// which the reset of this side takes effect.
+// Three-flop synchronizer for a Gray-coded FIFO pointer.
 module isar_sync3 #(
   parameter int WIDTH = 1
 ) (

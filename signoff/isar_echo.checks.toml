@@ -36,7 +36,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray", "u_reply_fifo.write_gray", "u_reply_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each into a synchronizer of the other domain (three flops for the write pointers, two for the read pointers)"
+reason = "FIFO pointers in Gray code, each into a three-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
