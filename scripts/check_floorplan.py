@@ -35,6 +35,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")  # hold repair puts delay cells on chains
 TIE = re.compile(r"^sg13g2_tie")
+ASYNC_PORTS = {"core_rst_n", "link_rst_n"}  # reset pins, sampled by the side reset synchronizers
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 
 
@@ -458,7 +459,7 @@ class Netlist:
                 return True
             source, pin = self.driver[net]
             if source == "PIN":
-                return False
+                return pin in ASYNC_PORTS
             master = self.master(source)
             if TIE.match(master):
                 return True

@@ -8,6 +8,7 @@ namespace eval scan {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
   }
   variable scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+  variable async_ports {core_rst_n link_rst_n}
 }
 
 # SCAN FLOP SWAP
@@ -126,14 +127,24 @@ proc scan::clock_root { iterm } {
   return ""
 }
 
-# A synchronizer's first stage samples a constant (reset release) or a flop of
-# another domain. No chain may end on one.
+# A synchronizer's first stage samples a constant (reset release), a flop of
+# another domain or an asynchronous reset pin. No chain may end on one.
 proc scan::first_stage { inst domains } {
+  variable async_ports
   set net [[$inst findITerm D] getNet]
   for { set depth 0 } { $net != "NULL" && $depth < 16 } { incr depth } {
     set driver [scan::driver_of $net]
     if { $driver == "NULL" } {
-      return [expr { [llength [$net getBTerms]] == 0 }]
+      set bterms [$net getBTerms]
+      if { [llength $bterms] == 0 } {
+        return 1
+      }
+      foreach bterm $bterms {
+        if { [lsearch -exact $async_ports [$bterm getName]] >= 0 } {
+          return 1
+        }
+      }
+      return 0
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
