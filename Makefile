@@ -34,6 +34,10 @@ SPARE_CONTROL_isar_target := u_control u_cfg_receiver
 SPARE_CONTROL_isar_echo := u_intake u_datapath.u_sequencer u_datapath.u_window_manager
 SPARE_GROUP_isar_target :=
 SPARE_GROUP_isar_echo :=
+# The window stack's channels hold the window registers at the macro pins
+# and have three gaps of a flop's width at most near some of them, so a
+# cluster there is planned with one and a half gaps per spare flop.
+SPARE_PLAN_ARGS_isar_echo := --wide-factor 1.5
 
 # RELEASE 1.4
 # The compact top takes the spare method of 1.2 with the same reach.

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--cluster-area", type=float, required=True, help="um2 of one cluster's cells")
     parser.add_argument("--flops", type=int, required=True, help="spare flops in one cluster")
     parser.add_argument("--flop-width", type=float, required=True, help="um, one spare flop")
+    parser.add_argument("--wide-factor", type=float, default=WIDE_FACTOR,
+                        help="gaps of a flop's width round a centre, per spare flop")
     parser.add_argument("--margin", type=float, default=30.0, help="um kept from halos and the partition row")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -158,7 +160,7 @@ def main():
     def candidates():
         usable = window_sum(bin_area, WINDOW_BINS).ravel()
         wide = window_sum(bin_wide, WINDOW_BINS).ravel()
-        fits = allowed & (usable >= ROOM_FACTOR * arguments.cluster_area) & (wide >= WIDE_FACTOR * arguments.flops)
+        fits = allowed & (usable >= ROOM_FACTOR * arguments.cluster_area) & (wide >= arguments.wide_factor * arguments.flops)
         return all_x[fits], all_y[fits]
 
     # A chosen cluster takes its area and its flops' gaps from the bins
@@ -170,7 +172,7 @@ def main():
                   for r in range(max(0, row - WINDOW_BINS), min(rows, row + WINDOW_BINS + 1))
                   for c in range(max(0, column - WINDOW_BINS), min(columns, column + WINDOW_BINS + 1))]
         area = arguments.cluster_area
-        flops = WIDE_FACTOR * arguments.flops
+        flops = arguments.wide_factor * arguments.flops
         for _, r, c in sorted(window):
             used = min(area, bin_area[r, c])
             bin_area[r, c] -= used
