@@ -241,7 +241,8 @@ $(3)/clusters.tcl: $(2)/final.def scripts/spare_plan.py scripts/check_floorplan.
 	$(PYTHON) scripts/spare_plan.py --def $(2)/final.def --config flow/$(1)/config.mk \
 	  $(addprefix --lef ,$(LAYOUT_LEFS_$(1))) --reach $(SPARE_PLAN_REACH_UM) --control-reach $(SPARE_PLAN_CONTROL_REACH_UM) \
 	  $(addprefix --control ,$(SPARE_CONTROL_$(1))) $(addprefix --group ,$(SPARE_GROUP_$(1))) --cluster-area $(SPARE_CLUSTER_AREA_UM2) \
-	  --flops $(SPARE_FLOPS) --flop-width $(SPARE_FLOP_WIDTH_UM) --margin $(SPARE_MARGIN_UM) --tcl $$@ --report $(3)/clusters.txt
+	  --flops $(SPARE_FLOPS) --flop-width $(SPARE_FLOP_WIDTH_UM) --margin $(SPARE_MARGIN_UM) $(SPARE_PLAN_ARGS_$(1)) \
+	  --tcl $$@ --report $(3)/clusters.txt
 
 $(3)/final.odb $(3)/final.def $(3)/final.gds &: $(3)/clusters.tcl $(2)/final.odb flow/common/spare_cells.tcl $(SPARE_INPUTS_$(1))
 	mkdir -p $(3)/reports
