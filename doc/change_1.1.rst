@@ -56,10 +56,8 @@ reply space                 the reply FIFO, with the reply in its write register
 ==========================  =====================================================
 
 A descriptor that is held in at least one cycle adds one to ``LATE_COUNT``,
-once, however many cycles it waits and for however many causes. The count
-steps at the rising edge of ``core_clk`` that ends the descriptor's first
-held cycle. A descriptor that is taken in its first cycle at the head is
-not counted.
+once, however many cycles it waits and for however many causes. A
+descriptor that is taken in its first cycle at the head is not counted.
 
 A malformed descriptor (a length other than 0, or no ``link_last``) starts
 no pulse, so it is never counted, even while it waits for reply space.
@@ -106,8 +104,9 @@ Scan
 ~~~~
 
 interface.rst (Late descriptors) gives the rule as the host sees it at the
-ports, with the cycle of each cause and the release's one other change in
-the replies (a read of 0x05 without ``link_last`` now gives code 3).
+ports, with the cycle of each cause, the cycle at which the count steps and
+the release's one other change in the replies (a read of 0x05 without
+``link_last`` now gives code 3).
 
 The new flip-flops are scan flip-flops on the top's core chains, clocked
 from the existing core clock tree near the intake. A scan shift changes

@@ -664,22 +664,27 @@ latency that the view was written with
 The chip must provide the resets as follows:
 
 - ``core_rst_n`` and ``link_rst_n`` are active low and can be asserted and
-  released asynchronously. Each release passes a two-flop synchronizer
-  (``isar_reset_sync``) in the domain that it resets, so that clock must
-  run for two edges before the domain leaves reset. The four synchronizers
-  and what they reset are listed in plan.rst (Reset synchronizers), and
-  plan.rst gives no minimum assertion width.
+  released asynchronously. Each release passes a two-flop synchronizer in
+  every domain that the pin resets, so those clocks must run for two edges
+  before the domain leaves reset. The four resets and what they reset are
+  listed in plan.rst (Reset synchronizers).
 - ``core_rst_n`` resets the core logic and, unregistered from
   ``u_core_reset_sync``, all four partitions. ``link_rst_n`` resets the
   reply serializer and the framing flag. The FIFO sides take both pins, so
   either reset empties both FIFOs. Either can be asserted alone at any time
   (plan.rst, Link reset alone and Core reset alone).
+- A pin asserted alone must stay low for at least three periods of the
+  other domain's clock, and that clock must run meanwhile. At the rated
+  clocks that is 48.0 ns for ``core_rst_n`` and 25.53 ns for
+  ``link_rst_n``. A shorter pulse can reset one side of a FIFO and not the
+  other. With both pins low each side is reset at once by its own pin, so
+  a reset of both needs no minimum width.
 - Both must be asserted at power-up, because the reply serializer and the
   link framing flag are cleared only by ``link_rst_n`` and the core only by
   ``core_rst_n``.
-- The releases need no ordering. ``link_ready`` stays low until both FIFO
-  sides are out of reset, and after a core reset for the synchronizer delay
-  in the link domain too.
+- The releases need no ordering, because ``link_ready`` stays low until
+  both FIFO sides are out of reset. plan.rst (Ports during reset) gives
+  the ``link_clk`` edges at which it falls and rises.
 - After ``core_rst_n`` is released, the block zeroes its three echo windows
   over 512 core cycles and takes no descriptor meanwhile
   (``STATUS.ready`` = 0).
@@ -687,8 +692,8 @@ The chip must provide the resets as follows:
   Inside the block each pin reaches its synchronizers within 8.0 ns.
 
 Test mode. ``test_mode`` and ``scan_en`` are static 0 in functional
-operation. With ``test_mode`` at 1 every synchronizer passes its raw pin, so
-the test controller drives the resets directly, and ``scan_en`` at 1 makes
+operation. With ``test_mode`` at 1 every synchronizer passes its raw pins,
+so the test controller drives the resets directly, and ``scan_en`` at 1 makes
 every scan flop take its chain input and opens every clock gate. Shift is
 described under Scan.
 
@@ -819,7 +824,9 @@ Host programming sequence
 -------------------------
 
 After power-up and after every core reset the host brings the engine up in
-this order:
+this order. If the reset cut a packet, first send the rest of it, or at
+least one word with ``link_last``, because the block drops words through
+that ``link_last``.
 
 1. Read ``STATUS`` (0x01) until bit 0, ready, is 1. Reads are answered
    while the windows are being zeroed.
@@ -832,7 +839,9 @@ this order:
 4. Write its ``CONTROL`` (r = 0) with enable = 1. ``TARGET_ENABLE`` (0x04)
    then shows the bit.
 5. Send descriptors (kind 1, length 0) at most once every 512 core cycles
-   (229.5 kHz).
+   (229.5 kHz). Descriptors at least 513 core cycles apart at the pins are
+   never held for the spacing. At 512, one can wait one cycle for the
+   crossing and be counted in ``LATE_COUNT``.
 
 A descriptor that arrives early is not an error. It waits in the intake
 with the packets behind it, ``link_ready`` falls once the link FIFO is full,
@@ -874,12 +883,10 @@ two's complement. At one descriptor every 512 cycles the echoes follow each
 other without a gap, and the ``echo_mark`` of a later pulse can fall inside
 an echo. A core reset drops ``echo_valid`` at once, also in mid-echo.
 
-With the engine idle, cycle 0 starts at the 3rd or 4th rising edge of
-``core_clk`` after the ``link_clk`` edge that transferred the descriptor.
-The 4th occurs when the synchronizer's first stage catches the pointer one
-edge late. ``echo_start`` thus comes 1,027 or 1,028 core edges after that
-link edge, so the receiving side should time the echo from ``echo_mark``,
-which it follows by exactly 1,022 cycles.
+With the engine idle, ``echo_start`` comes 1,028 or 1,029 ``core_clk``
+edges after the ``link_clk`` edge that transferred the descriptor (plan.rst,
+Cycle numbering). The receiving side should therefore time the echo from
+``echo_mark``, which it follows by exactly 1,022 cycles.
 
 The line length is 32, so each line has 32 points centred on grid point
 (32, 16). At any aspect angle it stays within x = 16 to 48, and the columns
@@ -986,3 +993,8 @@ were not run, and none is judged by the sign-off.
   explained in tests/cases/README.rst.
 - The Liberty views leave out the exceptions of the clock crossings, so
   they are tighter than the block (Port timing budgets).
+- The resets of Clocks and resets, with each FIFO side taking the other
+  domain's pin through a synchronizer in its clock domain and the pointers
+  crossing in three flops, are those of the RTL from 925edc6 on.
+  The layouts, views and figures in these notes were built from earlier
+  RTL, and no layout of the later RTL has been signed off yet.

@@ -44,8 +44,15 @@ echo_mark      out   1      core_clk    one-cycle pulse in cycle M of each pulse
 The link and reply ports use a valid and ready handshake. A word moves at a
 rising edge of ``link_clk`` at which valid and ready are both high. Once
 ``reply_valid`` is high, it stays high with the same ``reply_data`` and
-``reply_last`` until the word is taken. ``link_ready`` may fall without a
-transfer.
+``reply_last`` until the word is taken. The host may lower ``link_valid`` or
+change ``link_data`` and ``link_last`` before a word is taken, and
+``link_ready`` may fall without a transfer.
+
+``link_ready`` and the reply outputs change only at rising edges of
+``link_clk``, also on a core reset, so that the host and the block agree on
+every transfer across a core reset. A link reset clears ``link_ready`` and
+``reply_valid`` at once. The edges at which ``link_ready`` falls and rises
+around each reset are given in plan.rst (Ports during reset).
 
 Partition ports
 ---------------
@@ -106,11 +113,11 @@ header bits  field
      -
    * - grid write (2)
      - count + 1, count >= 1
-     - [10:0] start index i = 64 y + x
+     - [10:0] start index i = 64 y + x, [31:11] ignored
      - count samples ``{I, Q}`` written to i, i + 1, and so on
    * - motion write (3)
      - count + 1, count >= 1
-     - [2:0] first register r
+     - [2:0] first register r, [31:3] ignored
      - count values written to r, r + 1, and so on
    * - register read (4)
      - 1
@@ -211,9 +218,11 @@ addr  name             value
 0x04  TARGET_ENABLE    [3:0] the enable bit last written to each target's
                        ``CONTROL`` register
 0x05  LATE_COUNT       [15:0] held descriptors since core reset, holding at
-                       0xFFFF (see Late descriptors). [31:16] read 0. Added in
-                       release 1.1, holding from release 1.3.
+                       0xFFFF (see Late descriptors). Added in release 1.1,
+                       holding from release 1.3.
 ====  ===============  ===========================================================
+
+Bits that the table does not list read 0.
 
 Late descriptors
 ~~~~~~~~~~~~~~~~
@@ -276,11 +285,11 @@ one cycle late as ``PULSE_COUNT`` and ``ERROR_COUNT``.
   must take a small count as possibly wrapped.
 
 From the ports, a descriptor's arrival at the head is known to one cycle
-only, because the link crossing takes three or four edges of ``core_clk``,
-and the end of the windows and reply-space causes also pass through
-synchronizers. Whether a descriptor that reaches the head within two core
-cycles of the end of a cause is counted is therefore not specified at the
-ports.
+only, because the link crossing ends at one of two edges of ``core_clk``
+(plan.rst, Cycle numbering), and the end of the windows and reply-space
+causes also pass through synchronizers. Whether a descriptor that reaches
+the head within two core cycles of the end of a cause is counted is
+therefore not specified at the ports.
 
 Release 1.1 changes the replies to one more case. A read of 0x05 without
 ``link_last`` on word 1 now gives code 3 (long) where release 1.0 gave
@@ -386,17 +395,25 @@ Where requests meet
        emptied and the serializer is cleared. No reply from before the reset
        appears after it.
    * - replies and a core reset
-     - The reply held by the serializer is completed, both words, however
-       long ``reply_ready`` stays low. Replies in the reply FIFO or still
-       pending in the core are discarded.
+     - The reply held by the serializer, and a reply that leaves the reply
+       FIFO up to the edge at which its link side enters reset (plan.rst,
+       Core reset alone), is completed, both words, however long
+       ``reply_ready`` stays low. Replies still in the FIFO after that edge
+       or pending in the core are discarded. Every reply word on the port
+       belongs to one reply as it was written.
    * - packets and a link reset
-     - A packet partly received is dropped without a reply, and the words
-       already forwarded stay written. Words still in the link FIFO are lost.
-       The first word after the reset is taken as a header.
+     - A packet partly received is dropped without a reply. The words that
+       the intake sent up to the edge at which its packet state clears
+       (plan.rst, Link reset alone) stay written as sent, and nothing else
+       is written. Words still in the link FIFO are lost. The first word
+       after the reset is taken as a header.
    * - packets and a core reset
-     - Packets in the link FIFO are lost without a reply. A packet cut by the
-       reset is dropped through its ``link_last`` without a reply. With the
-       link idle between packets nothing is dropped.
+     - Packets in the link FIFO are lost without a reply, and so are the
+       words that move before ``link_ready`` falls (plan.rst, Ports during
+       reset). A packet that had started without its ``link_last`` moving
+       by then is cut, and the block drops words through that
+       ``link_last`` without a reply. The packet after it is taken whole,
+       and with the link idle between packets nothing is dropped.
    * - pulses and a link reset
      - Pulses past the crossing continue, and their echoes leave on their
        cycle.

@@ -93,7 +93,8 @@ scan_clk      ``core_clk``,           40.0 ns  mode ``shift`` only
               ``link_clk``
 ============  ======================  =======  =========================================
 
-The two functional clocks are asynchronous to each other. There are two
+The two functional clocks are asynchronous to each other. Each can run at
+any frequency up to its rated one, at any ratio to the other. There are two
 modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 by case analysis and one 40 ns clock drives both clock ports.
 
@@ -120,24 +121,35 @@ the scan ports.
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-Both resets are active low. Each is asserted asynchronously and released
-through a two-flop synchronizer (``isar_reset_sync``) in the domain that it
-resets. With ``test_mode`` = 1 the synchronizer passes the raw pin. The top
-derives four resets.
+Both resets are active low and asserted asynchronously. The top derives
+four resets from the two pins. Each is asserted at once by the pin of its
+domain and released at the 2nd edge of its clock after its pins are
+high as seen at that clock.
 
 =====================  ===================================  ==========  ================================
-reset                  source                               domain      resets
+reset                  asserted by                          domain      resets
 =====================  ===================================  ==========  ================================
 ``core_rst_sync_n``    ``core_rst_n``                       core_clk    all core logic, and the four
                                                                         partitions' ``core_rst_n``
                                                                         ports (unregistered)
 ``link_rst_sync_n``    ``link_rst_n``                       link_clk    the reply serializer and the
                                                                         framing flag
-``link_side_rst_n``    ``link_rst_n`` and ``core_rst_n``    link_clk    link sides of both FIFOs
-``core_side_rst_n``    ``core_rst_n`` and ``link_rst_n``    core_clk    core sides of both FIFOs, the
-                                                                        intake's packet state, the
+``link_side_rst_n``    ``link_rst_n``, and ``core_rst_n``   link_clk    link sides of both FIFOs
+                       through two link_clk flops
+``core_side_rst_n``    ``core_rst_n``, and ``link_rst_n``   core_clk    core sides of both FIFOs, the
+                       through two core_clk flops                       intake's packet state, the
                                                                         reply builder's pending replies
 =====================  ===================================  ==========  ================================
+
+The first two come from ``isar_reset_sync`` and the FIFO sides from
+``isar_side_reset``. A FIFO side takes the pin of the other domain through
+a two-flop synchronizer in its clock domain, so that every register of that
+side, and the host at its port, sees such a reset take effect just after an
+edge of the side's clock. It takes effect just after the 2nd edge after the
+pin falls, or the 3rd when the first stage takes the fall late. A pin
+asserted alone therefore has a minimum width (integration.rst, Clocks and
+resets). With ``test_mode`` = 1 every synchronizer passes its raw pins, and
+a FIFO side is then reset by either pin.
 
 The partitions take ``core_rst_sync_n`` unregistered as a timed input with
 recovery and removal checks, because a retiming flop there would sit on a
@@ -148,7 +160,8 @@ Link crossing
 
 The link FIFO (link to core) and the reply FIFO (core to link) are
 asynchronous FIFOs with Gray-coded pointers. Each pointer is registered in
-its own domain and crosses through an ``isar_sync2`` two-flop synchronizer.
+its own domain and crosses through a three-flop synchronizer
+(``isar_sync3``) of the other domain.
 We follow the sequential logic reference (Sequential Logic, Timing, CDC and
 Reset), sections "Metastability and Synchronizers", "CDC: First Determine if
 Transferring Level, Event, or Data" and "Reset De-assertion Also Requires
@@ -161,9 +174,18 @@ Timing". From these we take the following:
   with a written reason in the constraints.
 - Nothing uses a synchronizer's first stage, and no logic sits between its
   stages.
-- The two domains leave reset at different times. Each FIFO side therefore
-  takes the AND of both resets, and ``link_ready`` stays low until both
-  sides are out of reset (see below).
+- The two domains enter and leave reset at different times. Each FIFO side
+  is therefore reset by both pins (see Reset synchronizers), and
+  ``link_ready`` stays low until both sides are out of reset (see Ports
+  during reset).
+- A pointer that a reset clears on one side must not reach the other side
+  before that reset takes effect there (see Reset synchronizers). The third
+  flop of the pointer synchronizers ensures this. It also makes the crossing
+  one edge longer. A link word can be taken by the intake from
+  the 4th or 5th ``core_clk`` edge after the ``link_clk`` edge at which it
+  moves (see Cycle numbering), and a reply can be loaded into the
+  serializer from the 4th or 5th ``link_clk`` edge after the ``core_clk``
+  edge that writes it into the reply FIFO.
 
 The reply FIFO holds whole replies, one 64-bit entry each.
 
@@ -172,13 +194,16 @@ Link reset alone
 
 When ``link_rst_n`` is asserted alone:
 
-- both FIFOs are emptied on both sides,
-- the intake drops any packet that it has only partly received, and the
-  samples and registers that it has already forwarded stay written,
-- every reply not yet written into the reply FIFO is cancelled,
-- the reply serializer is cleared,
-- configuration, grids and pulses that are already past the crossing are
-  kept, and their echoes still leave on their cycle.
+- the link sides of both FIFOs, the framing flag and the reply serializer
+  are cleared at once,
+- the core sides of both FIFOs and the intake's packet state are cleared at
+  the ``core_clk`` edge at which ``core_side_rst_n`` takes effect, and every
+  reply not yet written into the reply FIFO is cancelled there,
+- the intake drops any packet that it has only partly received. Every
+  sample and register word that it sent at or before that edge stays
+  written as sent, and nothing else is written.
+- configuration, credits, grids and pulses that are already past the
+  crossing are kept, and their echoes still leave on their cycle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -187,38 +212,60 @@ When ``core_rst_n`` is asserted alone:
 
 - all core state clears, pending echoes are cancelled and ``echo_valid``
   stays low,
-- both FIFOs are emptied,
+- both FIFOs are emptied, the core sides at once and the link sides at the
+  ``link_clk`` edge at which ``link_side_rst_n`` takes effect,
 - every target is disabled (``CONTROL.enable`` = 0),
 - grid contents become undefined, because an asynchronous reset can land
   inside a macro write. The host must reload a target's grid before it
   enables the target again.
 - after release the three echo windows are written to zero, all three at
   once over 512 cycles, and no descriptor is taken until this is done
-  (``STATUS.ready`` = 0 meanwhile).
+  (``STATUS.ready`` = 0 meanwhile). ``STATUS.ready`` is 1 from the 514th
+  rising edge of ``core_clk`` after ``core_rst_n`` is released (two
+  synchronizer edges and 512 zeroing cycles), or one edge later when the
+  synchronizer takes the release late.
 
 A core reset can cut a packet that the host is still sending. Framing is
 therefore kept on the link side. The flag ``inside_packet`` (link_clk, reset
 only by ``link_rst_n``) is set by every accepted word without ``link_last``
-and cleared by every accepted word with ``link_last``. When a core reset
-empties the FIFO while the flag is set, the link side accepts and drops
-words through the next ``link_last``. When the flag is clear, the next word
+and cleared by every accepted word with ``link_last``. It follows every word
+that moves, also at the edges before ``link_side_rst_n`` takes effect, so
+the host and the block agree on where a packet was cut. When the link side
+enters reset while the flag is set, it accepts and drops words through the
+next ``link_last`` after the release. When the flag is clear, the next word
 is a header, so a core reset with the link idle between packets discards
-nothing.
+nothing, and a packet that the host starts after ``link_ready`` has fallen
+is taken whole.
 
 Replies are never cut. The reply builder writes each reply as one 64-bit
 entry. The reply serializer (link_clk, reset only by ``link_rst_n``) takes a
 whole entry and offers word 0 and then word 1 with ``reply_last``. A word
-once offered stays offered until it is taken, also across a core reset.
+once offered stays offered until it is taken, also across a core reset. On
+a core reset alone the link side of the reply FIFO runs on until
+``link_side_rst_n`` takes effect, so a reply can still leave the FIFO whole
+for the serializer at that edge or before it. The entries still in the FIFO
+after that edge are discarded.
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset.
-``link_ready`` is low while ``link_side_rst_n`` is asserted, and while
-``core_side_rst_n``, seen through its synchronizer in the link domain, is
-asserted. After a core reset ``link_ready`` therefore stays low for the
-synchronizer delay after release. The first word offered when
-``link_ready`` rises is accepted in that cycle.
+No port accepts a transfer while the logic behind it is in reset, reckoned
+at the edges of the port's clock.
+
+- When ``link_rst_n`` falls, ``link_ready`` and ``reply_valid`` fall at
+  once.
+- When ``core_rst_n`` falls alone, ``echo_valid`` falls at once. The link
+  port runs on until ``link_side_rst_n`` takes effect, just after the 2nd
+  ``link_clk`` edge after the fall (the 3rd when its synchronizer takes the
+  fall late), and ``link_ready`` is low from just after that edge. A word
+  can still move at that edge and at the ones before it. It counts for the
+  framing flag (see Core reset alone) and is lost with the link FIFO.
+- After the later release ``link_ready`` rises at the third ``link_clk``
+  edge after both the third ``core_clk`` edge and the second ``link_clk``
+  edge, and one edge later for each synchronizer that takes a change late.
+  At the rated clocks that is the 5th ``link_clk`` edge after the release.
+  The first word offered when ``link_ready`` rises is accepted in that
+  cycle.
 
 Data flow and timing of one pulse
 ---------------------------------
@@ -245,11 +292,11 @@ asserted in cycle k when the register that drives it is updated at the edge
 that starts cycle k.
 
 With the link FIFO otherwise empty and the intake ready, the edge that
-starts cycle 0 is the 3rd or 4th rising edge of ``core_clk`` after the
-rising edge of ``link_clk`` that transfers the descriptor. Two edges are
-spent in the pointer synchronizer and one in the intake. The 4th edge occurs
+starts cycle 0 is the 4th or 5th rising edge of ``core_clk`` after the
+rising edge of ``link_clk`` that transfers the descriptor. Three edges are
+spent in the pointer synchronizer and one in the intake. The 5th edge occurs
 when the first synchronizer stage catches the pointer change one edge late.
-In zero-delay RTL simulation it is always the 3rd.
+In zero-delay RTL simulation it is always the 4th.
 
 Timeline
 ~~~~~~~~
@@ -672,7 +719,7 @@ high for exactly 512 consecutive cycles with ``echo_start`` on the first,
 and that ``echo_start`` comes exactly ``ECHO_LATENCY`` - M cycles after the
 ``echo_mark`` that belongs to it. For a descriptor sent with the engine
 idle it also checks the crossing, so ``echo_start`` comes ``ECHO_LATENCY``
-plus 3 or 4 core clock edges after the link edge that transferred the
+plus 4 or 5 core clock edges after the link edge that transferred the
 descriptor. Every reply word is checked, and no echo or reply may appear
 that was not expected.
 
@@ -693,6 +740,7 @@ run               what it exercises
                   core reset with the link idle and the next packet taken whole
 ``link_reset``    link reset in mid packet and with replies held, echoes in
                   flight still on their cycle, a word in the first cycle after
+                  ``link_ready`` rises
 ``framing``       every malformed packet code, a header with ``link_last``, a
                   grid write cut short, each followed by a checked pulse
 ``reply_stall``   reads with ``reply_ready`` dropped at random, replies checked
