@@ -251,12 +251,20 @@ SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 # run, so the partition's configurations go first whatever the order given.
 SIGNOFF_ORDER = $(filter isar_target%,$(CONFIGS)) $(filter-out isar_target%,$(CONFIGS))
 
+# The two tops are judged side by side, each with its own log.
 signoff-levels:
 	status=0; \
-	for level in $(SIGNOFF_ORDER); do \
+	for level in $(filter isar_target%,$(SIGNOFF_ORDER)); do \
 	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
 	        || status=1; \
 	done; \
+	pids=""; \
+	for level in $(filter-out isar_target%,$(SIGNOFF_ORDER)); do \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
+	        > build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(filter-out isar_target%,$(SIGNOFF_ORDER)); do cat build/signoff_$$level.log; done; \
 	exit $$status
 
 # HOLD ECO
