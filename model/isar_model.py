@@ -51,6 +51,9 @@ OP_AT_READY = 7
 OP_RESET_IN_PULSE = 8
 OP_REPEAT = 9
 OP_ZERO_ECHOES = 10
+OP_HOST_DELAY = 11
+OP_RESET_AT_LAST = 12
+OP_RESET_AT_REPLY = 13
 OP_END = 15
 
 
@@ -325,7 +328,7 @@ def accumulate(window, profile, delay):
 
 LINK_NS = 16.0
 CORE_NS = 8.51
-CROSSING_CYCLES = 4
+CROSSING_CYCLES = 5
 PULSE_SPACING = 512
 ECHO_START = 1024
 ECHO_END = 1536
@@ -337,6 +340,10 @@ LINK_FIFO_WORDS = 16
 MARGIN_NS = 30 * LINK_NS
 LATE_LIMIT = 0xFFFF                 # LATE_COUNT holds here until core reset
 
+# A reset pin asserted alone stays low for three periods of the other clock.
+CORE_RESET_MIN = math.ceil(3 * LINK_NS / CORE_NS)
+LINK_RESET_MIN = math.ceil(3 * CORE_NS / LINK_NS)
+
 # ERROR BOUNDS OF THE ESTIMATES (ns)
 HEAD_ZONE = 2 * CORE_NS             # either count is allowed this close to the end of a cause
 FULL_SPREAD = 3 * LINK_NS           # the link side sees a pop through a synchronizer
@@ -345,7 +352,7 @@ ZERO_SPREAD = 12 * CORE_NS
 READY_SPREAD = 2 * LINK_NS
 CORE_RESET_SPREAD = 2 * CORE_NS + LINK_NS
 LINK_RESET_SPREAD = 2 * LINK_NS
-REPLY_EARLY = 2.5 * LINK_NS         # the serializer offers a reply 3 to 4 link edges after word 1
+REPLY_EARLY = 2.5 * LINK_NS         # the serializer offers a reply 4 to 5 link edges after word 1
 REPLY_LATE = 0.5 * LINK_NS
 SPACE_LATE = 4 * CORE_NS            # the intake sees a free reply entry through a synchronizer
 HOLD_SPREAD = LINK_NS
@@ -533,7 +540,7 @@ class Timeline:
 
     # intake
     def process(self, role, target=None):
-        # The crossing takes 3 or 4 edges, estimated as 4 cycles.
+        # The crossing takes 4 or 5 edges, estimated as 5 cycles.
         arrival = (self.now + CROSSING_CYCLES * CORE_NS).spread(2 * CORE_NS, 0.0)
         time = latest(arrival, self.intake_free + CORE_NS)
         if role == "descriptor":
@@ -606,7 +613,7 @@ class Timeline:
         return time, space
 
     def reply(self, produced):
-        take = latest((produced + 3 * LINK_NS).spread(REPLY_EARLY, REPLY_LATE), self.reply_free)
+        take = latest((produced + 4 * LINK_NS).spread(REPLY_EARLY, REPLY_LATE), self.reply_free)
         first = self.hold_end(take)
         second = self.hold_end(first + LINK_NS)
         delivered = second + LINK_NS
@@ -732,6 +739,11 @@ class EchoModel:
         self.link_dropping = False
         self.previous_transfer = 0.0
         self.zero_echoes = []
+        self.host_words = []          # the packet that the host is sending, as it sends it
+        self.host_open = False
+        self.resend = False
+        self.armed = None             # cycles of a core reset armed at the next link_last
+        self.armed_stage = None       # "last", then "next" for the word after it
         self.clear_core()
 
     def clear_core(self):
@@ -759,10 +771,51 @@ class EchoModel:
     # link words
     def word(self, data, last, idle=0, timed=False):
         data &= MASK32
-        previous = self.previous_transfer
+        if self.armed is not None:
+            self.armed_word(data, last, idle, timed)
+            return
+        self.move(data, last, idle, timed)
+        if self.resend and last:
+            # The rest of the cut packet has gone, and the host sends the whole packet again.
+            self.resend = False
+            if len(self.host_words) < 3:
+                raise GeneratorError("a packet cut by an armed core reset needs three words or more, "
+                                     "so that it is open also when the synchronizer is late")
+            for data, last in list(self.host_words):
+                self.move(data, last)
+
+    def host_word(self, data, last, idle):
+        if not self.host_open:
+            self.host_words = []
+        self.host_words.append((data, last))
+        self.host_open = not last
         self.timeline.transfer(idle)
         self.previous_transfer = self.timeline.now
         self.inside_packet = not last
+
+    def armed_word(self, data, last, idle, timed):
+        # The armed reset falls just before the edge that takes the next link_last word. That
+        # word and the one at the next edge still move, into a link FIFO that the reset empties.
+        if timed:
+            raise GeneratorError("timed descriptor while a core reset is armed")
+        if self.armed_stage == "last" and not last:
+            self.move(data, last, idle, timed)
+            return
+        self.host_word(data, last, idle)
+        if self.armed_stage == "last":
+            self.armed_stage = "next"
+            return
+        if idle or last:
+            raise GeneratorError("the word after an armed link_last must follow at once and open a packet")
+        cycles = self.armed
+        self.armed = None
+        self.armed_stage = None
+        self.core_reset(cycles)
+        self.resend = True
+
+    def move(self, data, last, idle=0, timed=False):
+        previous = self.previous_transfer
+        self.host_word(data, last, idle)
         self.pending = None
 
         if self.link_dropping:
@@ -998,11 +1051,41 @@ class EchoModel:
 
     @staticmethod
     def reset_assertion(start):
-        # The testbench asserts a reset a quarter period after the next rising link edge.
-        return (start + 1.25 * LINK_NS).spread(0.5 * LINK_NS)
+        # The testbench asserts a link reset a quarter period after the next rising link edge,
+        # and the core side takes it just after the 2nd or 3rd core edge.
+        return (start + 1.25 * LINK_NS + 2 * CORE_NS).spread(0.5 * LINK_NS + CORE_NS)
 
     # events
-    def core_reset(self, cycles):
+    def check_not_armed(self):
+        if self.armed is not None:
+            raise GeneratorError("another event while a core reset is armed")
+
+    def check_not_next(self):
+        if self.armed_stage == "next":
+            raise GeneratorError("an event right after an armed link_last, where a word must follow")
+
+    def host_delay(self):
+        # The testbench idles one link cycle when it changes how it samples link_ready.
+        self.idle(1)
+
+    def arm_core_reset(self, cycles):
+        self.check_not_armed()
+        self.armed = cycles
+        self.armed_stage = "last"
+
+    def reset_at_reply(self, cycles):
+        """Core reset just before the edge that takes word 1 of the reply on offer. The reply behind
+        it leaves the reply FIFO at that edge or the next, before the reset reaches the link side."""
+        self.check_not_armed()
+        line = self.timeline
+        pending = line.replies[self.replies_awaited // 2:]
+        if self.replies_awaited & 1 or len(pending) != 2:
+            raise GeneratorError("a core reset at a reply needs the reply on offer and exactly one behind it")
+        line.settle(latest(line.now, pending[0][2] - LINK_NS))
+        self.core_reset(cycles, kept=2)
+
+    def core_reset(self, cycles, kept=1):
+        self.check_not_armed()
         line = self.timeline
         start = line.now
 
@@ -1020,9 +1103,9 @@ class EchoModel:
         for entry in pending:
             if entry[0] > start - MARGIN_NS:
                 raise GeneratorError("core reset too close to a reply")
-        if len(pending) > 1 and not line.held_through(pending[0][0], start + MARGIN_NS):
+        if kept == 1 and len(pending) > 1 and not line.held_through(pending[0][0], start + MARGIN_NS):
             raise GeneratorError("core reset with several replies that reply_ready does not hold")
-        keep = min(len(self.replies), 2 * (awaited_entries + 1))
+        keep = min(len(self.replies), 2 * (awaited_entries + kept))
         del self.replies[keep:]
         line.cancel_replies(keep // 2)
 
@@ -1031,6 +1114,7 @@ class EchoModel:
         self.clear_core()
 
     def reset_in_pulse(self, cycles, cycle):
+        self.check_not_armed()
         # The testbench counts the cycle from the next echo_mark, in cycle 2 of its pulse, and
         # starts to wait for it at the falling link edge after the last step.
         if cycle < 3:
@@ -1046,6 +1130,7 @@ class EchoModel:
         self.core_reset(cycles)
 
     def link_reset(self, cycles):
+        self.check_not_armed()
         line = self.timeline
         start = line.now
         if self.pending is not None:
@@ -1080,14 +1165,19 @@ class EchoModel:
         self.clear_intake()
         self.inside_packet = False
         self.link_dropping = False
+        self.host_open = False
+        self.resend = False
 
     def idle(self, cycles):
+        self.check_not_next()
         self.timeline.idle(cycles)
 
     def hold_replies(self, cycles):
+        self.check_not_next()
         self.timeline.hold(cycles)
 
     def wait_echoes(self, count):
+        self.check_not_next()
         if count > len(self.echoes):
             raise GeneratorError("wait for more echoes than expected")
         if count:
@@ -1097,6 +1187,7 @@ class EchoModel:
         self.echoes_awaited = max(self.echoes_awaited, count)
 
     def wait_replies(self, count):
+        self.check_not_next()
         if count > len(self.replies):
             raise GeneratorError("wait for more reply words than expected")
         if count:
@@ -1157,7 +1248,14 @@ class EchoModel:
                 self.reset_in_pulse(arg, data)
             elif op == OP_ZERO_ECHOES:
                 self.declare_zero_echoes(data, arg)
+            elif op == OP_HOST_DELAY:
+                self.host_delay()
+            elif op == OP_RESET_AT_LAST:
+                self.arm_core_reset(arg)
+            elif op == OP_RESET_AT_REPLY:
+                self.reset_at_reply(arg)
             elif op == OP_END:
+                self.check_not_armed()
                 break
             else:
                 raise ValueError("unknown script op %d" % op)

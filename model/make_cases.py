@@ -78,17 +78,37 @@ class Case:
         return self.model.targets[target].grid[y * isar.GRID_X + x]
 
     # events
+    # A reset alone is raised to three periods of the other clock. Only a reset in a pulse with
+    # no length, which needs test mode, stays shorter.
     def core_reset(self, cycles=24):
+        cycles = max(cycles, isar.CORE_RESET_MIN)
         self.emit(isar.script_entry(isar.OP_CORE_RESET, cycles))
         self.model.core_reset(cycles)
 
     def link_reset(self, cycles=8):
+        cycles = max(cycles, isar.LINK_RESET_MIN)
         self.emit(isar.script_entry(isar.OP_LINK_RESET, cycles))
         self.model.link_reset(cycles)
 
     def reset_in_pulse(self, cycle, cycles=0):
+        if cycles:
+            cycles = max(cycles, isar.CORE_RESET_MIN)
         self.emit(isar.script_entry(isar.OP_RESET_IN_PULSE, cycles, cycle))
         self.model.reset_in_pulse(cycles, cycle)
+
+    def host_delay(self, picoseconds):
+        self.emit(isar.script_entry(isar.OP_HOST_DELAY, picoseconds))
+        self.model.host_delay()
+
+    def reset_at_last(self, cycles=24, advance_ps=2000):
+        cycles = max(cycles, isar.CORE_RESET_MIN)
+        self.emit(isar.script_entry(isar.OP_RESET_AT_LAST, cycles, advance_ps))
+        self.model.arm_core_reset(cycles)
+
+    def reset_at_reply(self, cycles=24, advance_ps=2000):
+        cycles = max(cycles, isar.CORE_RESET_MIN)
+        self.emit(isar.script_entry(isar.OP_RESET_AT_REPLY, cycles, advance_ps))
+        self.model.reset_at_reply(cycles)
 
     def idle(self, cycles):
         self.emit(isar.script_entry(isar.OP_IDLE, cycles))
@@ -385,6 +405,8 @@ def run_core_reset(case):
     case.read(REGISTER_PULSE_COUNT)
     case.late(2)
     idle_reset(case)
+    reset_at_last(case)
+    reset_at_reply(case)
     case.end()
 
 
@@ -1118,6 +1140,43 @@ def idle_reset(case):
     case.wait_echoes()
     case.read(REGISTER_PULSE_COUNT)
     case.late(1)
+
+
+def reset_at_last(case):
+    rng = case.rng
+    case.wait_replies()
+    case.note("host samples link_ready 5.0 ns after each rising link edge, two-sample grid writes of target 1 back to back")
+    case.host_delay(5000)
+    for row in range(2):
+        case.grid(1, row * isar.GRID_X, random_samples(rng, 2))
+    case.note("core reset 2.0 ns before the link edge that takes the link_last of the next grid write")
+    case.reset_at_last(24, 2000)
+    case.grid(1, 2 * isar.GRID_X, random_samples(rng, 2))
+    case.note("motion write enabling target 0, cut after its header, finished and then sent again whole")
+    case.motion(0, CONTROL, [1, 4000])
+    case.read(REGISTER_TARGET_ENABLE)
+    case.read(REGISTER_ERROR_COUNT)
+    case.late(0)
+    case.host_delay(0)
+    case.wait_replies()
+    case.note("target 0 disabled again, since its grid is undefined")
+    case.motion(0, CONTROL, [0])
+    case.read(REGISTER_TARGET_ENABLE)
+    case.wait_replies()
+
+
+def reset_at_reply(case):
+    case.note("two reads held by reply_ready, then a core reset 2.0 ns before the link edge that takes "
+              "the last word of the first reply, as the second leaves the reply FIFO")
+    case.hold_replies(80)
+    case.read(REGISTER_ID)
+    case.read(REGISTER_PULSE_COUNT)
+    case.reset_at_reply(24, 2000)
+    case.note("state after the reset, read from the first cycle of link_ready")
+    case.at_ready()
+    case.read(REGISTER_TARGET_ENABLE)
+    case.late(0)
+    case.wait_replies()
 
 
 # RANDOM MIX

@@ -8,8 +8,10 @@ module isar_echo_tb;
   localparam int ECHO_SAMPLES = 512;
   localparam int MARK_CYCLE = 2;
   localparam int MARK_TO_START = 1022;
-  localparam int CROSSING_FIRST = 1027;
-  localparam int CROSSING_LAST = 1028;
+  // Cycle 0 starts at the 4th or 5th core edge after the link edge that takes the descriptor,
+  // and echo_start comes 1,024 edges after that.
+  localparam int CROSSING_FIRST = 1028;
+  localparam int CROSSING_LAST = 1029;
   localparam int QUIET_CYCLES = 2000;
   localparam int WAIT_LIMIT = 30000;       // link cycles for any one wait
   localparam int FAIL_GRACE = 600;         // core cycles of further checking after an error
@@ -18,7 +20,11 @@ module isar_echo_tb;
   localparam int ZERO_RANGES = 8;
   localparam int FIGURE_DEPTH = 4096;
   localparam int SUSTAIN_SLACK = 500;      // core cycles after a mark for the next transfer
+  localparam int PACKET_DEPTH = 4096;      // words of a packet that the host can send again
+  localparam int READY_EDGE_LIMIT = 3;     // link edges into a core reset with link_ready still high
+  localparam int RELEASE_LINK_EDGES = 3;
   localparam real LINK_PERIOD = 16.0;
+  localparam real OTHER_PERIODS = 3.0;     // shortest reset alone, in periods of the other clock
 
   // Link edges sit 1 ps off the 5 ps grid of the core edges, so no link edge meets a core edge
   // and every edge count below is free of races.
@@ -105,17 +111,56 @@ module isar_echo_tb;
   real core_period = 8.51;
   bit core_clock_enable = 1'b0;
   int core_edges = 0;
+  int link_edges = 0;
+  realtime core_rise_time = -1.0;
+  realtime link_rise_time = -1.0;
 
+  // RESET PINS
+  realtime core_fall_time = -1.0;
+  realtime link_fall_time = -1.0;
+  int core_fall_link_edge = 0;
+
+  // RELEASE WATCH
+  // After the later release link_ready may rise from the 3rd link edge after both the 3rd core
+  // edge and the 2nd link edge.
+  bit release_watch = 1'b0;
+  bit release_settled = 1'b0;
+  int release_core_edges = 0;
+  int release_link_edges = 0;
+  int settled_link_edges = 0;
+  int ready_rises = 0;
+  int ready_rises_first = 0;
+
+  // TRANSFERS
+  bit host_moves = 1'b0;                   // the host counts the word on offer at the next edge
+  int port_words = 0;
+  realtime host_delay = 0.0;               // 0 samples link_ready at the falling edge
+  logic host_ready_sample = 1'b0;
+  int host_sample_edge = -1;
+
+  // Every edge is stamped, and the transfer at it judged, before the clock rises, so that
+  // these checks never race the logic that the edge drives.
   initial begin
     core_clk = 1'b0;
     wait (core_clock_enable);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      count_release_core_edge();
+      core_rise_time = $realtime;
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
   end
 
   initial begin
     link_clk = 1'b0;
     #(LINK_OFFSET);
     forever begin
+      check_transfer();
+      count_release_link_edge();
+      link_edges++;
+      link_rise_time = $realtime;
       link_clk = 1'b1;
       #(LINK_PERIOD / 2.0);
       link_clk = 1'b0;
@@ -328,6 +373,23 @@ module isar_echo_tb;
   bit expect_header = 1'b1;
   int words_sent = 0;
 
+  // host packets
+  logic [32:0] packet_words [0:PACKET_DEPTH-1];   // {last, data} of the packet in progress
+  logic [32:0] resent_words [0:PACKET_DEPTH-1];
+  int packet_length = 0;
+  bit packet_open = 1'b0;
+  bit cut_watch = 1'b0;
+  bit resend_pending = 1'b0;
+  int packets_resent = 0;
+
+  // armed core reset
+  bit armed_reset = 1'b0;
+  bit reset_running = 1'b0;
+  int armed_line = 0;
+  int armed_cycles = 0;
+  realtime armed_advance = 0.0;
+  realtime armed_delay = 0.0;
+
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
     value = state;
@@ -350,22 +412,61 @@ module isar_echo_tb;
     finish_fail();
   endtask
 
+  // With a host delay link_ready is sampled that long after each rising edge, and the sample
+  // decides the transfer at the next edge. Without one it is read at the falling edge.
+  always @(posedge link_clk) begin
+    if (host_delay > 0.0) begin
+      #(host_delay);
+      host_ready_sample = link_ready;
+      host_sample_edge = link_edges;
+    end
+  end
+
+  function automatic bit host_sees_ready();
+    if (host_delay > 0.0)
+      return host_ready_sample === 1'b1 && host_sample_edge == link_edges;
+    return link_ready === 1'b1;
+  endfunction
+
+  function automatic void note_packet_word(input logic last, input logic [31:0] data);
+    if (!packet_open)
+      packet_length = 0;
+    if (packet_length < PACKET_DEPTH)
+      packet_words[packet_length] = {last, data};
+    packet_length++;
+    packet_open = !last;
+  endfunction
+
+  // A packet that the host has open when it first sees link_ready low after a core reset that
+  // it started in mid-stream is finished as scripted and then sent again whole.
+  always @(negedge link_clk) begin
+    if (cut_watch && !host_sees_ready()) begin
+      cut_watch = 1'b0;
+      resend_pending = packet_open;
+    end
+  end
+
   task automatic offer_word(input int line, input logic last, input logic [31:0] data, input bit timed);
     int waited;
     link_valid = 1'b1;
     link_last = last;
     link_data = data;
     waited = 0;
-    while (link_ready !== 1'b1) begin
+    while (!host_sees_ready()) begin
       @(negedge link_clk);
       waited++;
       if (waited == WAIT_LIMIT)
         watchdog($sformatf("script line %0d: word %08h not taken within %0d link cycles", line, data, WAIT_LIMIT));
     end
+    host_moves = 1'b1;
+    if (armed_reset && last)
+      fire_armed_reset();
 
     // transfer edge
     @(posedge link_clk);
+    host_moves = 1'b0;
     words_sent++;
+    note_packet_word(last, data);
     if (timed) begin
       if (timed_count == QUEUE_DEPTH)
         fail_now("more timed descriptors outstanding than the bench holds");
@@ -383,10 +484,28 @@ module isar_echo_tb;
     drive_idle();
   endtask
 
+  task automatic send_word(input int line, input logic last, input logic [31:0] data, input bit timed);
+    int length;
+    offer_word(line, last, data, timed);
+    if (!resend_pending || packet_open)
+      return;
+
+    resend_pending = 1'b0;
+    if (packet_length > PACKET_DEPTH)
+      fail_now($sformatf("script line %0d: a cut packet of %0d words is longer than the bench can send again",
+                         line, packet_length));
+    length = packet_length;
+    for (int i = 0; i < length; i++)
+      resent_words[i] = packet_words[i];
+    packets_resent++;
+    for (int i = 0; i < length; i++)
+      offer_word(line, resent_words[i][32], resent_words[i][31:0], 1'b0);
+  endtask
+
   task automatic wait_link_ready(input int line);
     int waited;
     waited = 0;
-    while (link_ready !== 1'b1) begin
+    while (!host_sees_ready()) begin
       @(negedge link_clk);
       waited++;
       if (waited == WAIT_LIMIT)
@@ -422,15 +541,64 @@ module isar_echo_tb;
     @(negedge link_clk);
   endtask
 
-  // Resets are asserted and released a quarter period after a rising edge of their own clock.
-  task automatic pulse_core_reset(input int cycles);
-    @(posedge core_clk);
-    #(core_period / 4.0);
+  // RESETS
+  function automatic void assert_core_reset();
+    core_fall_time = $realtime;
+    core_fall_link_edge = link_edges;
+    release_watch = 1'b0;
     core_rst_n = 1'b0;
     forget_workload();
+  endfunction
+
+  function automatic void release_core_reset();
+    core_rst_n = 1'b1;
+    if (link_rst_n === 1'b1)
+      start_release_watch();
+  endfunction
+
+  function automatic void assert_link_reset();
+    link_fall_time = $realtime;
+    release_watch = 1'b0;
+    link_rst_n = 1'b0;
+    packet_open = 1'b0;
+    forget_workload();
+  endfunction
+
+  function automatic void release_link_reset();
+    link_rst_n = 1'b1;
+    if (core_rst_n === 1'b1)
+      start_release_watch();
+  endfunction
+
+  task automatic check_no_reset_running(input int line);
+    if (armed_reset || reset_running)
+      fail_now($sformatf("script line %0d: a reset while the core reset of script line %0d is %0s",
+                         line, armed_line, armed_reset ? "armed" : "asserted"));
+  endtask
+
+  // In functional mode a reset pin asserted alone stays low for three periods of the other
+  // clock at least, and a shorter request is raised to that.
+  task automatic hold_core_reset(input int line, input int cycles);
     repeat (cycles) @(posedge core_clk);
     #(core_period / 4.0);
-    core_rst_n = 1'b1;
+    if (!raw_resets && $realtime - core_fall_time < OTHER_PERIODS * LINK_PERIOD) begin
+      $display("script line %0d: core reset of %0d cycles raised to %0.2f ns", line, cycles,
+               OTHER_PERIODS * LINK_PERIOD);
+      while ($realtime - core_fall_time < OTHER_PERIODS * LINK_PERIOD) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+      end
+    end
+    release_core_reset();
+  endtask
+
+  // Resets are asserted and released a quarter period after a rising edge of their own clock.
+  task automatic pulse_core_reset(input int line, input int cycles);
+    check_no_reset_running(line);
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    assert_core_reset();
+    hold_core_reset(line, cycles);
     @(negedge link_clk);
   endtask
 
@@ -439,6 +607,7 @@ module isar_echo_tb;
   task automatic reset_in_pulse(input int line, input int cycles, input int cycle);
     int marks;
     int waited;
+    check_no_reset_running(line);
     if (cycle < 3)
       fail_now($sformatf("script line %0d: a reset in a pulse must come in cycle 3 or later", line));
     if (cycles == 0 && !raw_resets)
@@ -456,23 +625,64 @@ module isar_echo_tb;
     repeat (cycle - 3) @(posedge core_clk);
 
     #(core_period / 4.0);
-    core_rst_n = 1'b0;
-    forget_workload();
+    assert_core_reset();
     if (cycles == 0) begin
       #(core_period / 2.0);
+      release_core_reset();
     end else begin
-      repeat (cycles) @(posedge core_clk);
-      #(core_period / 4.0);
+      hold_core_reset(line, cycles);
     end
-    core_rst_n = 1'b1;
     @(negedge link_clk);
   endtask
 
-  task automatic pulse_link_reset(input int cycles);
+  // The core reset falls armed_advance ahead of the edge at which the host has decided that a
+  // word with link_last moves, and the host goes on sending.
+  task automatic fire_armed_reset();
+    armed_delay = link_rise_time + LINK_PERIOD - armed_advance - $realtime;
+    if (armed_delay <= 0.0)
+      fail_now($sformatf("script line %0d: an advance of %0.3f ns reaches past the host's decision",
+                         armed_line, armed_advance));
+    armed_reset = 1'b0;
+    reset_running = 1'b1;
+    fork
+      begin
+        #(armed_delay);
+        assert_core_reset();
+        cut_watch = 1'b1;
+        hold_core_reset(armed_line, armed_cycles);
+        reset_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  // The core reset falls advance ahead of the edge that takes the last word of the reply on offer.
+  task automatic reset_at_reply(input int line, input int cycles, input int advance_ps);
+    int waited;
+    realtime advance;
+    realtime delay;
+    check_no_reset_running(line);
+    advance = advance_ps / 1000.0;
+    if (advance <= 0.0 || advance >= LINK_PERIOD / 2.0)
+      fail_now($sformatf("script line %0d: an advance of %0.3f ns is not inside the low phase", line, advance));
+    waited = 0;
+    while (!(reply_valid === 1'b1 && reply_last === 1'b1 && reply_ready === 1'b1)) begin
+      @(negedge link_clk);
+      waited++;
+      if (waited == WAIT_LIMIT)
+        watchdog($sformatf("script line %0d: no reply_last taken within %0d link cycles", line, WAIT_LIMIT));
+    end
+    delay = link_rise_time + LINK_PERIOD - advance - $realtime;
+    #(delay);
+    assert_core_reset();
+    hold_core_reset(line, cycles);
+    @(negedge link_clk);
+  endtask
+
+  task automatic pulse_link_reset(input int line, input int cycles);
+    check_no_reset_running(line);
     @(posedge link_clk);
     #(LINK_PERIOD / 4.0);
-    link_rst_n = 1'b0;
-    forget_workload();
+    assert_link_reset();
 
     // A timed descriptor younger than its crossing can be lost with the link FIFO, so its check is dropped.
     while (timed_count > 0
@@ -481,7 +691,15 @@ module isar_echo_tb;
     expect_header = 1'b1;
     repeat (cycles) @(posedge link_clk);
     #(LINK_PERIOD / 4.0);
-    link_rst_n = 1'b1;
+    if (!raw_resets && $realtime - link_fall_time < OTHER_PERIODS * core_period) begin
+      $display("script line %0d: link reset of %0d cycles raised to %0.2f ns", line, cycles,
+               OTHER_PERIODS * core_period);
+      while ($realtime - link_fall_time < OTHER_PERIODS * core_period) begin
+        @(posedge link_clk);
+        #(LINK_PERIOD / 4.0);
+      end
+    end
+    release_link_reset();
     @(negedge link_clk);
   endtask
 
@@ -512,10 +730,10 @@ module isar_echo_tb;
             @(negedge link_clk);
             drive_idle();
           end
-          offer_word(line, entry[32], entry[31:0], entry[40]);
+          send_word(line, entry[32], entry[31:0], entry[40]);
         end
-        4'd1: pulse_core_reset(arg > 0 ? arg : 1);
-        4'd2: pulse_link_reset(arg > 0 ? arg : 1);
+        4'd1: pulse_core_reset(line, arg > 0 ? arg : 1);
+        4'd2: pulse_link_reset(line, arg > 0 ? arg : 1);
         4'd3: begin
           repeat (arg) begin
             @(negedge link_clk);
@@ -534,7 +752,7 @@ module isar_echo_tb;
             fail_now($sformatf("script line %0d: op 7 is not followed by op 0", line - 1));
           entry = script[line];
           wait_link_ready(line);
-          offer_word(line, entry[32], entry[31:0], entry[40]);
+          send_word(line, entry[32], entry[31:0], entry[40]);
         end
         4'd8: reset_in_pulse(line, arg, int'(entry[31:0]));
         4'd9: begin
@@ -545,7 +763,30 @@ module isar_echo_tb;
             line = block_end;
         end
         4'd10: ;
-        4'd15: ended = 1'b1;
+        4'd11: begin
+          if (arg >= 1000 * LINK_PERIOD / 2.0)
+            fail_now($sformatf("script line %0d: host delay of %0d ps reaches the falling edge", line, arg));
+          host_delay = arg / 1000.0;
+          host_sample_edge = -1;
+
+          // one idle cycle, so that the next word is decided from a sample of the new kind
+          @(negedge link_clk);
+          drive_idle();
+        end
+        4'd12: begin
+          check_no_reset_running(line);
+          armed_reset = 1'b1;
+          armed_line = line;
+          armed_cycles = arg > 0 ? arg : 1;
+          armed_advance = entry[31:0] / 1000.0;
+        end
+        4'd13: reset_at_reply(line, arg > 0 ? arg : 1, int'(entry[31:0]));
+        4'd15: begin
+          if (armed_reset)
+            fail_now($sformatf("script line %0d: the core reset armed at script line %0d never fell", line, armed_line));
+          wait (!reset_running);
+          ended = 1'b1;
+        end
         default: fail_now($sformatf("script line %0d: unknown op %0d", line, op));
       endcase
       line++;
@@ -594,8 +835,13 @@ module isar_echo_tb;
         report_error($sformatf("link_ready or reply_valid unknown (%b, %b)", link_ready, reply_valid));
       else if (reply_valid && $isunknown({reply_last, reply_data}))
         report_error($sformatf("reply word %0d unknown (last %b data %h)", replies_taken, reply_last, reply_data));
-      if ((!link_rst_n || !core_rst_n) && link_ready !== 1'b0)
-        report_error("link_ready high while a reset is asserted");
+      if (!link_rst_n && link_ready !== 1'b0)
+        report_error("link_ready high while link_rst_n is asserted");
+      else if (!core_rst_n && raw_resets && link_ready !== 1'b0)
+        report_error("link_ready high while core_rst_n is asserted in test mode");
+      else if (!core_rst_n && link_edges - core_fall_link_edge >= READY_EDGE_LIMIT && link_ready !== 1'b0)
+        report_error($sformatf("link_ready high after link_clk edge %0d of a core reset, low from edge %0d at the latest",
+                               link_edges - core_fall_link_edge, READY_EDGE_LIMIT));
       if (!link_rst_n && reply_valid !== 1'b0)
         report_error("reply_valid high while link_rst_n is asserted");
     end
@@ -627,6 +873,95 @@ module isar_echo_tb;
       end
     end
   end
+
+  // PORT TIMING
+  // A transfer is judged at each rising link edge from the host's decision and from link_valid
+  // and link_ready just before the edge.
+  function automatic void check_transfer();
+    bit taken;
+    if (!checks_enabled)
+      return;
+    taken = link_valid === 1'b1 && link_ready === 1'b1;
+    if (taken)
+      port_words++;
+    if (taken && !host_moves)
+      report_error($sformatf("link edge %0d: word %08h taken at the port, but the host saw link_ready low",
+                             link_edges + 1, link_data));
+    else if (!taken && host_moves)
+      report_error($sformatf("link edge %0d: the host counted word %08h as moved, but link_ready was %b at the edge",
+                             link_edges + 1, link_data, link_ready));
+  endfunction
+
+  // An output changes only in the time step of a rising edge of its clock, or where a reset pin
+  // that reaches it at once falls. In functional mode that is only its own domain's pin.
+  function automatic void link_output_changed(input string name);
+    if (!checks_enabled || $realtime == link_rise_time || $realtime == link_fall_time)
+      return;
+    if (raw_resets && $realtime == core_fall_time)
+      return;
+    report_error($sformatf("%0s changed %0.3f ns after a rising link_clk edge, between two edges",
+                           name, $realtime - link_rise_time));
+  endfunction
+
+  function automatic void core_output_changed(input string name);
+    if (!checks_enabled || $realtime == core_rise_time || $realtime == core_fall_time)
+      return;
+    report_error($sformatf("%0s changed %0.3f ns after a rising core_clk edge, between two edges",
+                           name, $realtime - core_rise_time));
+  endfunction
+
+  function automatic void start_release_watch();
+    release_watch = !raw_resets;
+    release_settled = 1'b0;
+    release_core_edges = 0;
+    release_link_edges = 0;
+    settled_link_edges = 0;
+  endfunction
+
+  function automatic void settle_release();
+    if (!release_settled && release_core_edges >= 3 && release_link_edges >= 2) begin
+      release_settled = 1'b1;
+      settled_link_edges = 0;
+    end
+  endfunction
+
+  function automatic void count_release_core_edge();
+    if (release_watch) begin
+      release_core_edges++;
+      settle_release();
+    end
+  endfunction
+
+  function automatic void count_release_link_edge();
+    if (release_watch) begin
+      if (release_settled)
+        settled_link_edges++;
+      release_link_edges++;
+      settle_release();
+    end
+  endfunction
+
+  function automatic void check_ready_rise();
+    release_watch = 1'b0;
+    ready_rises++;
+    if (!release_settled || settled_link_edges < RELEASE_LINK_EDGES)
+      report_error($sformatf("link_ready rose at link_clk edge %0d after the release, %0s", release_link_edges,
+                             "before the 3rd link_clk edge after both the 3rd core_clk edge and the 2nd link_clk edge"));
+    else if (settled_link_edges == RELEASE_LINK_EDGES)
+      ready_rises_first++;
+  endfunction
+
+  always @(link_ready) begin
+    link_output_changed("link_ready");
+    if (link_ready === 1'b1 && release_watch)
+      check_ready_rise();
+  end
+
+  always @(reply_valid, reply_last, reply_data)
+    link_output_changed("reply_valid, reply_last or reply_data");
+
+  always @(echo_valid, echo_start, echo_mark, echo_data)
+    core_output_changed("echo_valid, echo_start, echo_mark or echo_data");
 
   // ECHO CHECKER
   bit echo_active = 1'b0;
@@ -836,9 +1171,9 @@ module isar_echo_tb;
     #50.0;
     test_mode = raw_resets;
     #50.0;
-    core_rst_n = 1'b1;
+    release_core_reset();
     #60.0;
-    link_rst_n = 1'b1;
+    release_link_reset();
     @(negedge link_clk);
     drive_idle();
     checks_enabled = 1'b1;
@@ -866,10 +1201,12 @@ module isar_echo_tb;
       report_error($sformatf("timed descriptor of script line %0d gave no echo_mark", timed_line[timed_head]));
     if (echoes_started != expected_echoes)
       report_error($sformatf("%0d echoes started, %0d expected", echoes_started, expected_echoes));
-    $display("done: %0d link words sent, %0d echoes, %0d reply words, %0s, %0d core cycles",
-             words_sent, echoes_done, replies_taken,
+    $display("done: %0d link words sent, %0d taken at the port, %0d packets sent again, %0d echoes, %0d reply words, %0s, %0d core cycles",
+             words_sent, port_words, packets_resent, echoes_done, replies_taken,
              $sformatf("%0d timed crossings checked (%0d at %0d edges)", timed_checked, timed_at_first, CROSSING_FIRST),
              core_edges);
+    if (!raw_resets)
+      $display("link_ready rose %0d times after a release, %0d of them at the earliest edge", ready_rises, ready_rises_first);
     if (workload_run && error_count == 0)
       print_figures();
     if (error_count > 0)

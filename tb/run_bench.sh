@@ -2,23 +2,28 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+rtl_dir=${RTL_DIR:-rtl}
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # RTL FILES
+# The top's file list, read from the folder that RTL_DIR names.
 rtl=()
 if [ -f designs/isar_echo.json ]; then
-  mapfile -t rtl < <(python3 -c '
+  mapfile -t rtl < <(RTL_DIR=$rtl_dir python3 -c '
 import json, os
 design = json.load(open("designs/isar_echo.json"))
 for folder in design.get("inc") or []:
     print("-I" + os.path.expandvars(folder))
 for name in design["files"]:
-    print(os.path.expandvars(name))')
+    name = os.path.expandvars(name)
+    if name.startswith("rtl/"):
+        name = os.path.join(os.environ["RTL_DIR"], name[len("rtl/"):])
+    print(name)')
 else
-  rtl+=(rtl/isar_pkg.sv)
-  for file in rtl/*.sv; do
-    [ "$file" = rtl/isar_pkg.sv ] || rtl+=("$file")
+  rtl+=("$rtl_dir/isar_pkg.sv")
+  for file in "$rtl_dir"/*.sv; do
+    [ "$file" = "$rtl_dir/isar_pkg.sv" ] || rtl+=("$file")
   done
 fi
 
@@ -43,7 +48,7 @@ done
 sources+=(tb/isar_echo_tb.sv)
 
 # BUILD
-echo "building $build/obj/isar_echo_tb from ${#sources[@]} files"
+echo "building $build/obj/isar_echo_tb from ${#sources[@]} files in $rtl_dir"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
     --top-module isar_echo_tb -Mdir "$build/obj" -o isar_echo_tb \
     "${sources[@]}" > "$build/build.log" 2>&1; then
