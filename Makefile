@@ -49,7 +49,7 @@ include tools/tools.mk
 include tools/flow.mk
 
 
-.PHONY: help cases model-test model bench partition-test gate-check gate-mutants fourstate fourstate-netlists check-512x64 \
+.PHONY: help cases model-test model bench partition-test gate-check reset-check gate-mutants fourstate fourstate-netlists check-512x64 \
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels release views clean \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails \
@@ -59,6 +59,7 @@ help:
 	@echo "make bench        the testbench's runs on the RTL"
 	@echo "make partition-test  the partition testbench on the RTL, lines drained late"
 	@echo "make gate-check    the gated-clock checker bound into three testbench runs"
+	@echo "make reset-check   the reset-domain checkers bound into four testbench runs"
 	@echo "make gate-mutants  the gated-clock check on the real RTL and on its two mutants"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model        the Murphi protocol models (outside CI)"
@@ -91,6 +92,9 @@ partition-test:
 
 gate-check:
 	tb/run_gates.sh
+
+reset-check:
+	tb/run_reset_check.sh
 
 gate-mutants:
 	tb/run_gate_mutants.sh
@@ -231,7 +235,7 @@ ci-signoff:
 
 ci-layout: platform synth equivalence place-isar_target check-floorplan early
 
-CI_STAGES := tools-check model-test partition-test gate-check gate-mutants ci-signoff ci-layout
+CI_STAGES := tools-check model-test partition-test gate-check reset-check gate-mutants ci-signoff ci-layout
 
 # Make reaches this recipe only when every stage has passed.
 ci: $(CI_STAGES)
