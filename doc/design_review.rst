@@ -15,7 +15,9 @@ to 13.7 from the review of the release 1.3 plan (change_1.3.rst), which
 read only that plan, interface.rst, plan.rst and the spare-cell section of
 integration.rst. Rows 14.1 to 14.11 come from the review of the release
 1.4 plan (change_1.4.rst, as first written in 5314106), which read only
-that plan, the requirements, plan.rst, interface.rst and integration.rst.
+that plan, the requirements, plan.rst, interface.rst and integration.rst. Rows
+15.1 to 15.7 come from a fault report on the resets at the link crossing
+and from reading the mended RTL and its layout runs (runs/reset_1.5.rst).
 Bench runs and scripts are those listed in plan.rst (Verification).
 The two protocol models and all twelve bench runs have been run and pass
 (the bench under the sign-off's bench check). Items marked open have not
@@ -589,3 +591,60 @@ been run yet, or do not pass yet.
      - Not run on the derivative, and listed as not run in the release
        notes and the README.
      - open: not run
+   * - 15.1
+     - A core reset alone cleared ``link_ready`` between ``link_clk`` edges.
+       A host that samples it late took a ``link_last`` word as moved that
+       the block had not taken, and its next packet was dropped.
+     - serious
+     - Each FIFO side takes the other domain's pin through a two-flop
+       synchronizer of its own clock (``isar_side_reset``), so
+       ``link_ready`` falls just after a ``link_clk`` edge.
+     - bench ``core_reset`` (host sampling 5.0 ns late, port edge checks),
+       ``make reset-check``; both fail on the RTL before the mend
+   * - 15.2
+     - A link reset alone cleared the intake's packet state between
+       ``core_clk`` edges, while registers on the core reset alone (senders,
+       credits, pulse starts) sampled it.
+     - serious
+     - As 15.1, the core side takes ``link_rst_n`` at a ``core_clk`` edge.
+     - ``make reset-check`` (``u_intake_check``, ``u_link_fifo_core_check``),
+       fails before the mend; the configuration-output checker cannot fail
+       in zero-delay simulation
+   * - 15.3
+     - A core reset alone cleared the reply FIFO's link side between
+       ``link_clk`` edges while the serializer loaded from it.
+     - serious
+     - As 15.1.
+     - bench ``core_reset`` (reset just before the last word of a reply),
+       fails before the mend
+   * - 15.4
+     - With two-flop pointer synchronizers, a pointer that one side's own
+       reset clears could reach the other side one edge before that side's
+       reset, when the two synchronizers resolve the other way round.
+     - serious
+     - All four pointers cross in three flops (``isar_sync3``); the
+       crossing is one edge longer.
+     - reasoning only: no simulation resolves a synchronizer late; bench
+       crossing window 1028 to 1029 edges
+   * - 15.5
+     - A reset pin asserted alone for less than the other domain's
+       synchronizer delay can reset one FIFO side and not the other.
+     - serious
+     - Minimum width of three periods of the other clock, with that clock
+       running (integration.rst, Clocks and resets).
+     - open: the block has no detector, and no run uses a shorter pulse
+   * - 15.6
+     - The side synchronizer's first stage samples a reset pin, which the
+       scan stitching and the floorplan check did not count as a first
+       stage, so a chain could end on it.
+     - minor
+     - Both count a flop that samples a reset pin as a first stage.
+     - floorplan check of each top in ``make signoff``; not run on a bad
+       layout
+   * - 15.7
+     - On the new 2:1 layout no spare cluster could be planned within
+       140 um of a window register in the window stack's channel.
+     - minor
+     - The 2:1 top's plan asks for one and a half gaps of a flop's width per
+       spare flop instead of two.
+     - floorplan check with the spare reach in ``make signoff``

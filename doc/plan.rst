@@ -737,7 +737,10 @@ run               what it exercises
 ``core_reset``    core reset in mid grid load, with pulses in flight and with a
                   reply half taken, then reload and checked pulses, and a word
                   offered in the first cycle after ``link_ready`` rises, then a
-                  core reset with the link idle and the next packet taken whole
+                  core reset with the link idle and the next packet taken whole,
+                  a core reset 2.0 ns before the edge of a ``link_last`` word
+                  with the host sampling ``link_ready`` 5.0 ns after each edge,
+                  and a core reset just before the last word of a reply
 ``link_reset``    link reset in mid packet and with replies held, echoes in
                   flight still on their cycle, a word in the first cycle after
                   ``link_ready`` rises
@@ -755,6 +758,14 @@ run               what it exercises
 ``short_reset``   in test mode, core resets with no clock edge inside them at
                   chosen cycles of a pulse, then reload and checked pulses
 ================  ==============================================================
+
+Every run also checks that ``link_ready`` and the reply outputs change only
+at ``link_clk`` edges and the echo outputs only at ``core_clk`` edges, and
+that the host and the port agree on every transfer. ``make reset-check``
+binds register checkers into ``core_reset``, ``link_reset``,
+``reply_stall`` and ``random``. They check that the registers of each FIFO
+side, the intake's state and the configuration links change only at edges
+of their own clock when the other domain's reset is asserted alone.
 
 The protocol models give two rules that the testbench must watch as
 assertions in every run, because neither can be forced from the top's
