@@ -22,6 +22,16 @@ Release 1.4 is a derivative of the block in a smaller outline, 4,840.8 x
 1.4 below). It is a second hard block with the same cell name and ports,
 and a chip takes either it or the 2:1 block.
 
+Release 1.5 changes how the two resets reach the link crossing, and adds a
+minimum width for a reset asserted alone (Clocks and resets). Both blocks
+are laid out again from the 1.5 RTL with the 1.2 partition, in the same
+outlines, floorplans, pin places and supply straps, and their views are
+built from those layouts: the 2:1 block's from build/isar_echo_spares, the
+compact block's from build/isar_echo_compact_spares. The layout figures in
+the sections below were measured on the layouts that each names (1.0 to
+1.4) and were not measured again on the 1.5 layouts. The sign-off figures
+of the 1.5 layouts are in runs/reset_1.5.rst and runs/signoff.csv.
+
 Release 1.2 adds spare cells to both levels (see Spare cells below), and
 release 1.3 stops ``LATE_COUNT`` at 0xFFFF by a metal-only change of the top
 that uses them. The partition's views come from its 1.2 database and the
@@ -360,9 +370,8 @@ view that cannot be built fails the target, and views are never committed.
    * - ``LEVEL.odb``
      - final database of the level: the partition after routing, filler
        cells and the spare cells of release 1.2 (``make spares``), the top
-       after its hold ECO (``make eco-top``, 5 hold buffers in the |run|),
-       the functional ECO of release 1.1 (``make eco``), the spare cells of
-       release 1.2 and the metal-only change of release 1.3 (``make metal``)
+       after routing, its hold ECO and its spare cells (``make spares``;
+       ``make compact`` for the compact block)
    * - ``LEVEL.gds``
      - layout, the flow's merge of the final database with the kit's cell
        and SRAM layouts, and at the top also with ``isar_target.gds``
@@ -993,8 +1002,9 @@ were not run, and none is judged by the sign-off.
   explained in tests/cases/README.rst.
 - The Liberty views leave out the exceptions of the clock crossings, so
   they are tighter than the block (Port timing budgets).
-- The resets of Clocks and resets, with each FIFO side taking the other
-  domain's pin through a synchronizer in its clock domain and the pointers
-  crossing in three flops, are those of the RTL from 925edc6 on.
-  The layouts, views and figures in these notes were built from earlier
-  RTL, and no layout of the later RTL has been signed off yet.
+- The layout figures of these notes (pin wire lengths, clock arrivals,
+  IR drop, power split, spare cluster places of 1.2 and 1.4) come from the
+  1.0 to 1.4 layouts and were not measured again on the 1.5 layouts.
+- A reset pin asserted alone for less than the minimum width can reset one
+  FIFO side and not the other. The block does not detect such a pulse, and
+  no run uses one.

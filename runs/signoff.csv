@@ -1,19 +1,19 @@
 name,figure,value
 isar_echo,bench_echo_latency_cycles,1024
 isar_echo,bench_pulse_cycles,512
-isar_echo,cell_area_um2,523692
+isar_echo,cell_area_um2,537953
 isar_echo,core_area_um2,1.15915e+07
 isar_echo,die_area_um2,1.17109e+07
-isar_echo,excepted_endpoints,880
+isar_echo,excepted_endpoints,888
 isar_echo,exceptions,20
-isar_echo,hold_slack_ns,0.05554
+isar_echo,hold_slack_ns,0.054691
 isar_echo,max_delays_ns,8
 isar_echo,period_ns,8.51
-isar_echo,power_mw,68.2782
-isar_echo,setup_slack_ns,0.628684
-isar_echo,synth_cells,24513
-isar_echo,timed_endpoints,20498
-isar_echo,wire_length_um,1.88378e+06
+isar_echo,power_mw,70.1781
+isar_echo,setup_slack_ns,0.568638
+isar_echo,synth_cells,24703
+isar_echo,timed_endpoints,20842
+isar_echo,wire_length_um,1.95788e+06
 isar_echo-eco,bench_echo_latency_cycles,1024
 isar_echo-eco,bench_pulse_cycles,512
 isar_echo-eco,cell_area_um2,532412
@@ -61,19 +61,19 @@ isar_echo-spares,timed_endpoints,20742
 isar_echo-spares,wire_length_um,1.99702e+06
 isar_echo_compact,bench_echo_latency_cycles,1024
 isar_echo_compact,bench_pulse_cycles,512
-isar_echo_compact,cell_area_um2,538777
+isar_echo_compact,cell_area_um2,540239
 isar_echo_compact,core_area_um2,7.58187e+06
 isar_echo_compact,die_area_um2,7.68525e+06
-isar_echo_compact,excepted_endpoints,884
+isar_echo_compact,excepted_endpoints,888
 isar_echo_compact,exceptions,20
-isar_echo_compact,hold_slack_ns,0.06166
+isar_echo_compact,hold_slack_ns,0.05092
 isar_echo_compact,max_delays_ns,8
 isar_echo_compact,period_ns,8.51
-isar_echo_compact,power_mw,69.9082
-isar_echo_compact,setup_slack_ns,0.261593
-isar_echo_compact,synth_cells,24696
-isar_echo_compact,timed_endpoints,20718
-isar_echo_compact,wire_length_um,1.97092e+06
+isar_echo_compact,power_mw,70.3125
+isar_echo_compact,setup_slack_ns,0.390391
+isar_echo_compact,synth_cells,24703
+isar_echo_compact,timed_endpoints,20810
+isar_echo_compact,wire_length_um,1.99051e+06
 isar_target,bench_echo_latency_cycles,1024
 isar_target,bench_pulse_cycles,512
 isar_target,cell_area_um2,336001
