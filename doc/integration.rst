@@ -146,6 +146,10 @@ a gate-level capture simulation with scan patterns.
 Release 1.3
 -----------
 
+This section describes the metal-only change of the 1.3 layout (tag
+``v1.4``). From release 1.5 the change is in the RTL, and both tops are
+laid out from it, so their spare clusters are all unused.
+
 Release 1.3 changes one register: ``LATE_COUNT`` (0x05) holds at 0xFFFF
 instead of wrapping (interface.rst, Late descriptors). Nothing else changes
 at any port. The change was made on the routed 1.2 top in metal only, with
@@ -322,7 +326,8 @@ parent net. Each cluster's two flops stand in one scan chain, next to each
 other, ahead of the nearest scan flop of their clock. The tables give each
 cluster's mean place, its clock, the clock net of its flops, and its chain
 with the flops' positions counted from ``scan_in`` (0 is the first flop).
-Both tables are written by ``make spare-tables`` from the 1.2 layouts.
+Both tables are written by ``make spare-tables``, the partition's from its
+1.2 layout and the 2:1 top's from its 1.5 layout.
 
 .. include:: spare_clusters_isar_target.rst
 

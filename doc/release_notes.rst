@@ -1,6 +1,75 @@
 Release notes
 =============
 
+1.5
+---
+
+Release 1.5 mends the resets at the link crossing. Up to 1.4 a reset of
+one clock domain alone cleared the other domain's side of the link FIFO
+and the reply FIFO between that domain's clock edges. After a core reset a
+host that samples ``link_ready`` late could count a word as taken that the
+block had not taken and lose its next packet. A link reset could corrupt
+configuration, credits or the window order, and a core reset could put out
+a reply word mixed from two entries.
+
+What changed
+~~~~~~~~~~~~
+
+- Each FIFO side takes its own domain's reset pin at once and the other
+  domain's pin through a two-flop synchronizer of its own clock
+  (``isar_side_reset``). Every register and the host at each port see a
+  reset of the other domain take effect just after an edge of their own
+  clock (plan.rst, Reset synchronizers and Ports during reset).
+- The four FIFO pointers cross in three flops (``isar_sync3``). A link word
+  now reaches the intake at the 4th or 5th ``core_clk`` edge after it
+  moves, one edge later than before, and ``echo_start`` comes 1,028 or
+  1,029 core edges after the descriptor's link edge. The echo latency from
+  the crossing (1,024 cycles) and the pulse rate are unchanged.
+- After a core reset alone, a word can still move at the first two
+  ``link_clk`` edges (three when the synchronizer is late). It is lost with
+  the link FIFO, and the framing flag counts it, so a packet that the host
+  started before ``link_ready`` fell is cut (integration.rst, Host
+  programming sequence).
+- New chip requirement: a reset pin asserted alone must stay low for three
+  periods of the other domain's clock, with that clock running (48.0 ns for
+  ``core_rst_n`` and 25.53 ns for ``link_rst_n`` at the rated clocks).
+- The RTL holds the 1.1 and 1.3 changes in place, and both tops, the 2:1
+  block and the compact block of 1.4, are laid out again from it with the
+  hold ECO and the spare stage of 1.2. The 2:1 top has 34
+  spare clusters, the compact top 26. The partition is the
+  1.2 partition, byte-equal.
+- The specification also closes eight gaps and one contradiction
+  (``STATUS.ready`` after a core reset, clock frequencies, ignored bits,
+  withdrawing a link word, unlisted register bits, ``link_ready`` after
+  release, cut packets in the host sequence, descriptor spacing at the
+  pins, the cycle at which ``LATE_COUNT`` steps).
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` judges four configurations: ``isar_target`` and
+``isar_target-spares`` (the partition as routed and with its spares),
+``isar_echo`` (the 2:1 top with spares) and ``isar_echo_compact``, each
+top against its locked limits and the synthesized 1.5 RTL. On a clean
+clone of 4d73a35 all four gave SIGNOFF PASS, with all 15 own checks and the views of the
+three levels.
+Figures: 2:1 top setup +0.569 ns, hold +0.055 ns, clock skew 0.345 ns,
+port skew 0.136 ns, 70.18 mW at the workload; compact top setup +0.390 ns,
+hold +0.051 ns, clock skew 0.318 ns, port skew 0.162 ns, 70.31 mW (power
+at the typical corner, an estimate). runs/reset_1.5.rst has the run.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block does not detect a reset shorter than the minimum width, and no
+  run uses one. No simulation takes a synchronizer change late.
+- The layout figures of integration.rst were measured on the 1.0 to 1.4
+  layouts and not again on the 1.5 layouts.
+- The kit's extra DRC rules and density rules were not run on the 1.5
+  layouts.
+- The 1.1 ECO and 1.3 metal-only stages are outside the build and run at
+  tag ``v1.4``.
+
 1.4
 ---
 

@@ -386,3 +386,24 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - 7,685,254 die (compact)
      - compact_1.4.rst
+   * - 1.5 first build of the mended RTL (bcbabaf)
+     - isar_echo
+     - stopped in the spare plan: no candidate within 140 um of a window register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - reset_1.5.rst
+   * - 1.5 make signoff, clean clone (4d73a35)
+     - isar_target, isar_target-spares, isar_echo, isar_echo_compact
+     - SIGNOFF PASS for all four; 15 own checks pass; views of three levels; partition layouts byte-equal to 1.2
+     - +0.110 / +0.569 / +0.390 (partition / 2:1 top / compact top)
+     - 0
+     - +0.064 / +0.055 / +0.051
+     - 1 / 11 (2:1 / compact, before the router)
+     - 0 (DRC and router)
+     - 11,710,863 / 7,685,254 die
+     - reset_1.5.rst
+
