@@ -53,7 +53,7 @@ include tools/flow.mk
         check-floorplan scan-flush flat-timing own-checks early ci ci-signoff ci-layout \
         signoff signoff-levels release views clean \
         spare-reach spare-tables spare-figures check-floorplan-spares spare-check-fails \
-        check-floorplan-compact compact-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts
+        check-floorplan-compact compact-check-fails first-stage-check-fails scan-flush-compact fourstate-compact flat-timing-compact release-layouts
 
 help:
 	@echo "make bench        the testbench's runs on the RTL"
@@ -126,6 +126,16 @@ flat-timing:
 	done
 	scripts/flat_timing.sh build/isar_echo_spares/final.v build/isar_target_spares/final.v \
 	    'build/owncheck/spef/isar_echo_{corner}.spef' 'build/owncheck/spef/isar_target_spares_{corner}.spef'
+
+# The floorplan check must fail on a 2:1 top whose link chain ends on a flop
+# that samples a reset pin.
+first-stage-check-fails: build/isar_echo_spares/final.def
+	mkdir -p build/owncheck/first_stage_bad
+	$(PYTHON) scripts/first_stage_bad_layout.py build/isar_echo_spares/final.def build/owncheck/first_stage_bad/final.def
+	if $(PYTHON) scripts/check_floorplan.py --def build/owncheck/first_stage_bad/final.def --config flow/isar_echo/config.mk \
+	    $(addprefix --lef ,$(SPARE_LEFS_isar_echo)) > build/owncheck/first_stage_bad/check.txt; then \
+	    echo "first-stage-check-fails: the check passed a bad layout"; exit 1; fi
+	grep -E "^FAIL chain scan_in\[31\] to scan_out\[31\].*ends on a synchronizer's first stage" build/owncheck/first_stage_bad/check.txt
 
 # The spare clusters of both levels against their plan
 SPARE_CHECK_ARGS = --spares $(1)/clusters.tcl --reach $(SPARE_REACH_UM) --control-reach $(SPARE_CONTROL_REACH_UM) \
@@ -203,6 +213,7 @@ release-layouts:
 own-checks:
 	status=0; \
 	for check in check-512x64 check-floorplan-isar_target check-floorplan-isar_echo check-floorplan-spares spare-check-fails \
+	             first-stage-check-fails \
 	             scan-flush fourstate fourstate-netlists flat-timing release-layouts \
 	             check-floorplan-compact scan-flush-compact fourstate-compact flat-timing-compact compact-check-fails; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "OWN $$check PASS"; \

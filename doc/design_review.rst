@@ -639,8 +639,8 @@ been run yet, or do not pass yet.
        stage, so a chain could end on it.
      - minor
      - Both count a flop that samples a reset pin as a first stage.
-     - floorplan check of each top in ``make signoff``; not run on a bad
-       layout
+     - floorplan check of each top in ``make signoff``, and ``make
+       first-stage-check-fails``, which the check before 1.5 passes
    * - 15.7
      - On the new 2:1 layout no spare cluster could be planned within
        140 um of a window register in the window stack's channel.

@@ -43,7 +43,11 @@ Mend
   (integration.rst, Clocks and resets), so that the other side is reset
   before the first side is released.
 - The scan stitching and the floorplan check count a flop that samples a
-  reset pin as a synchronizer's first stage, so no chain ends on one.
+  reset pin as a synchronizer's first stage, so no chain ends on one. On
+  a copy of the 1.5 2:1 layout whose link chain ends on a flop moved onto
+  ``core_rst_n`` (``make first-stage-check-fails``), the check now reports
+  ``FAIL chain scan_in[31] to scan_out[31]: 647 flops on link_clk, ends on
+  a synchronizer's first stage``; the check before 1.5 passed that copy.
 
 Both tops are laid out again from the RTL that now holds the 1.1, 1.3 and
 1.5 changes. The partition is unchanged: its 1.0 and 1.2 final DEF files
@@ -145,5 +149,3 @@ Not run or not shown
   even before the mend, and the framing flag's checker cannot show the
   fault. The host-delay part of ``core_reset`` shows it.
 - The register checkers run outside the sign-off's bench and mutation run.
-- The new first-stage rule of the floorplan check was not run on a bad
-  layout.

@@ -92,6 +92,11 @@ partition and both tops, the four-state checks on the RTL and the
 netlists, flat timing of both tops with the 1.2 partitions, the digests of
 the partition's 1.0 and 1.2 layouts, the compact floorplan check with its
 failure on the 2:1 top, and the views of the three levels were written.
+A sixteenth own check, `make first-stage-check-fails`, was added after
+that run: the floorplan check must fail on a copy of the 2:1 layout whose
+link chain ends on a flop that samples `core_rst_n`. Run on the layout of
+that run, it failed the copy as required ("ends on a synchronizer's first
+stage"), where the check before 1.5 passed it.
 `make release` of these records was started on a clean clone of df98038
 and had not ended when this README was written, so the release bars are
 not yet shown for 1.5. CI's command, `make ci`, passed on a clean clone of
@@ -121,8 +126,6 @@ Open, and not judged by the sign-off run:
   reset-check` cannot fail in zero-delay simulation, and the register
   checkers run outside the sign-off's bench and mutation run
   (tests/cases/README.rst, Reset checks).
-- The new first-stage rule of the scan stitching and the floorplan check
-  (a flop that samples a reset pin) was not run on a bad layout.
 - The layout figures of doc/integration.rst (pin wire lengths, clock
   arrivals, IR drop, power split, port budgets' arrivals) were measured on
   the 1.0 to 1.4 layouts that each table names, and were not measured again
