@@ -54,7 +54,8 @@ integration reads first.
 
 Figures come from `make signoff` on a clean clone of 4d73a35, whose design
 files, scripts and configurations are those of the commits after it up to
-this README (they change documents and run records only). The partition is
+this README, which add the own check `make first-stage-check-fails` and
+otherwise change documents and run records only. The partition is
 that of 1.2; its figures are the same as in every run since 1.2. A row
 names another run where it has one.
 
