@@ -65,7 +65,7 @@ names another run where it has one.
 | hold, slow and fast | slack >= 0 | partition +0.064 ns, 2:1 top +0.055 ns, compact top +0.051 ns | sign-off slack |
 | pulse rate | one descriptor per 512 cycles | 512 cycles (bench_pulse_cycles) | sign-off bench and goals |
 | echo latency | exactly 1,024 cycles after the crossing | 1,024 on every echo (bench_echo_latency_cycles); the crossing takes 4 or 5 core edges (1,028 measured from the descriptor's link edge in every timed run) | sign-off bench and goals |
-| resets of one domain alone | take effect at an edge of the other domain's clock; host and port agree on every transfer (plan.rst, Ports during reset) | bench port and transfer checks pass in all twelve runs; `make reset-check` passes in four runs; each new check fails on the RTL before the mend | sign-off bench, `make reset-check`, runs/reset_1.5.rst |
+| resets of one domain alone | take effect at an edge of the other domain's clock; host and port agree on every transfer (plan.rst, Ports during reset) | bench port and transfer checks pass in all twelve runs on the RTL and on both tops' synthesized and final netlists; `make reset-check` passes in four runs; each new check fails on the RTL before the mend | sign-off bench and gatesim, `make reset-check`, runs/reset_1.5.rst |
 | `LATE_COUNT` (held at 0xFFFF) | interface.rst, Late descriptors | reads of 0xFFFE, 0xFFFF, 0xFFFF after more held descriptors and 0 after a core reset pass on the RTL and both tops' netlists | sign-off bench and gatesim |
 | mutants | the locked bars | 27 of 30 caught at the top (90%, control 90%), 28 of 30 at the partition (93%); the same five survivors as 1.4, none in the reset logic | sign-off mutants |
 | partition outline | 1,175.52 x 1,171.80 um within 1% | 1,377,474 um2 (die 1,175.52 x 1,171.80 um), aspect 1.003 | sign-off goals |
