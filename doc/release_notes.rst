@@ -52,7 +52,9 @@ Sign-off
 ``isar_echo`` (the 2:1 top with spares) and ``isar_echo_compact``, each
 top against its locked limits and the synthesized 1.5 RTL. On a clean
 clone of 4d73a35 all four gave SIGNOFF PASS, with all 15 own checks and the views of the
-three levels.
+three levels. ``make release`` on a clean clone of df98038 (those records)
+passed the same way under the release bars, every figure compared with
+the record. Release 1.5 is tagged ``v1.5``.
 Figures: 2:1 top setup +0.569 ns, hold +0.055 ns, clock skew 0.345 ns,
 port skew 0.136 ns, 70.18 mW at the workload; compact top setup +0.390 ns,
 hold +0.051 ns, clock skew 0.318 ns, port skew 0.162 ns, 70.31 mW (power

@@ -136,6 +136,24 @@ its worst setup path and the compact top's are listed in the reports of
 the run (``build/signoff/LEVEL/timing``), which were not read further.
 
 
+Release run
+-----------
+
+``make release`` on a clean clone of df98038, which adds only the records
+above, judged the same four configurations under the release bars and
+compared every figure with runs/signoff.csv. It took 1 h 36 min:
+
+::
+
+  SIGNOFF PASS isar_target: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS isar_target-spares: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS isar_echo: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS isar_echo_compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+The same 15 own checks passed and the views of the three levels were
+written. The own check ``make first-stage-check-fails`` came after that
+commit and ran once on the layout of the 4d73a35 run.
+
 Not run or not shown
 --------------------
 

@@ -406,4 +406,13 @@ in ns; hold at the fast corner. Overflow is global-route overflow tracks.
      - 0 (DRC and router)
      - 11,710,863 / 7,685,254 die
      - reset_1.5.rst
-
+   * - 1.5 make release, clean clone (df98038)
+     - isar_target, isar_target-spares, isar_echo, isar_echo_compact
+     - SIGNOFF PASS for all four under the release bars, every figure compared with the record; 15 own checks pass; views
+     - +0.110 / +0.569 / +0.390
+     - 0
+     - +0.064 / +0.055 / +0.051
+     - 1 / 11
+     - 0 (DRC and router)
+     - 11,710,863 / 7,685,254 die
+     - reset_1.5.rst

@@ -31,7 +31,10 @@ now holds the 1.1, 1.3 and 1.5 changes in place. The partition is that of
 Release 1.5 is signed off as far as these runs go: `make signoff` on a
 clean clone of 4d73a35 gave SIGNOFF PASS for `isar_target`,
 `isar_target-spares`, `isar_echo` and `isar_echo_compact`, with all 15 own
-checks and the views of the three levels (runs/reset_1.5.rst).
+checks and the views of the three levels, and `make release` on a clean
+clone of df98038 (those records) passed the same way under the release
+bars, every figure compared with the record (runs/reset_1.5.rst). Release
+1.5 is tagged `v1.5`.
 
 Earlier releases: 1.4 (tag `v1.4`, c8bbaca) added the compact top; 1.3
 (tag `v1.3`, a03e5bb) held `LATE_COUNT` at 0xFFFF by a metal-only change of
@@ -98,10 +101,12 @@ that run: the floorplan check must fail on a copy of the 2:1 layout whose
 link chain ends on a flop that samples `core_rst_n`. Run on the layout of
 that run, it failed the copy as required ("ends on a synchronizer's first
 stage"), where the check before 1.5 passed it.
-`make release` of these records was started on a clean clone of df98038
-and had not ended when this README was written, so the release bars are
-not yet shown for 1.5. CI's command, `make ci`, passed on a clean clone of
-a5fb4aa with an empty HOME ("ci: 8 passed, 0 failed", 15 min).
+`make release` on a clean clone of df98038, which adds only the records of
+that run, gave SIGNOFF PASS for all four configurations under the release
+bars, each figure compared with the record (16 at the partition, 17 at
+each top), with the same 15 own checks passing and the views written, in
+1 h 36 min. CI's command, `make ci`, passed on a clean clone of 5c9917b
+with an empty HOME ("ci: 8 passed, 0 failed", 16 min).
 
 Closed: the specification (doc/), the bit-exact reference model, the RTL of
 both levels at full size with the 1.1, 1.3 and 1.5 changes, the top-level
