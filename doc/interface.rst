@@ -271,9 +271,12 @@ one cycle late as ``PULSE_COUNT`` and ``ERROR_COUNT``.
   is in a packet and no descriptor can be held.
 - A link reset leaves ``LATE_COUNT`` as it was, a held descriptor that the
   reset cuts off included, although that descriptor never becomes a pulse.
-  ``LATE_COUNT`` can therefore exceed ``PULSE_COUNT``. A link reset that
-  starts in a descriptor's first held cycle may or may not count it, and
-  changes the count by one at most.
+  ``LATE_COUNT`` can therefore exceed ``PULSE_COUNT``. A link reset counts
+  a held descriptor that reaches the head before the intake takes the reset
+  (plan.rst, Link reset alone). At the ports, a link reset that falls after
+  the 3rd ``core_clk`` edge after the ``link_clk`` edge that moved the
+  descriptor counts it, one that falls before the 1st such edge does not,
+  and one in between may or may not. It changes the count by one at most.
 - Core reset clears ``LATE_COUNT``. The first read after a core reset, or
   after both resets, returns 0 unless a descriptor has been held since. A
   descriptor that reaches the head before ``STATUS.ready`` is 1 is counted.

@@ -166,9 +166,10 @@ Open, and not judged by the sign-off run:
   the partition's, rest on 20,000 random cycles instead of a proof, as the
   check's notes say.
 - `LATE_COUNT` is not specified, and not tested, for a descriptor within
-  two core cycles of a cause's end, for a link reset in a descriptor's
-  first held cycle, or after a scan shift (interface.rst). A host cannot
-  tell the releases apart by `ID`.
+  two core cycles of a cause's end, for a link reset that falls between
+  the 1st and 3rd `core_clk` edges after the descriptor's `link_clk` edge,
+  or after a scan shift (interface.rst). A host cannot tell the releases
+  apart by `ID`.
 - The Liberty views of both tops leave out the set_max_delay exceptions of
   the clock crossings, so they are tighter than the tops
   (doc/integration.rst).
